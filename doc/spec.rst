@@ -1,0 +1,414 @@
+Load-store unit specification
+=============================
+
+The load-store unit (``lsu``) is the whole memory interface of a four-thread RV32 core.
+It takes decoded loads, stores, push beats and pops from the pipeline, checks each address
+against 16 programmable regions, sends every access over one 64-bit AXI4 master with 16 IDs,
+and writes load results back to the pipeline two registers at a time.
+Stores wait in a 32-entry store buffer that also forwards data to younger loads of the same
+thread. Read data returns out of order across IDs and is put back into each thread's program
+order by a 256-beat reorder buffer (ROB). Region setup, ECC status and error injection are
+reached over an AHB-Lite slave on the fabric clock.
+
+The block is hardened flat as one level in IHP SG13G2 at 137 MHz (7.30 ns), with ten two-port
+SRAMs. Port and register tables are in the interface document (*Interface of the load-store
+unit*). This document gives the rules that the RTL, the reference model and the testbench share.
+
+Terms
+-----
+
+- *Cycle n* is the clock period that ends at core clock *edge n*. A transfer *at edge n*
+  means that valid and ready are both high in cycle n.
+- *Block* is a 64-byte aligned address range, ``addr[31:6]``. *Word* is ``addr[5:2]`` inside
+  a block, *doubleword* is ``addr[5:3]``.
+- *Acceptance* of an operation is its transfer on the request port.
+- An operation *issues* in the cycle that it leaves the issue stage. Issue is a single stage in
+  acceptance order for all threads together, so a stall holds every thread.
+- A store is *complete* when its B response has been taken, or when it is dropped at issue.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_op``
+     - operation
+     - rules
+   * - 0
+     - load
+     - size 0 to 2, naturally aligned; ``req_signed`` selects sign extension; one writeback
+       beat with ``wb_we0`` and ``wb_rd0 = req_rd``
+   * - 1
+     - store
+     - size 0 to 2, naturally aligned; data in the low bytes of ``req_wdata``
+   * - 2
+     - push beat
+     - size 2 (one register, ``req_wdata[31:0]``) or 3 (two registers, doubleword aligned, the
+       register at the lower address in bits 31:0); ``req_last`` marks the last beat
+   * - 3
+     - pop
+     - reads the frame below ``req_addr`` (the frame top, word aligned) for the registers of
+       ``req_rlist``
+
+A misaligned load or store, or a size that the operation does not allow, is an access fault.
+
+Push sequences
+~~~~~~~~~~~~~~
+
+The beats of one push arrive with no other operation between them (bubbles are allowed).
+Beats of one block are merged into one store-buffer entry. A beat in another block closes the
+open entry and opens a new one, and ``req_last`` closes the entry. Each entry is checked against
+the regions on its own. An operation that is not a push beat, or a push beat of another thread,
+while an entry is open closes that entry first, as if the previous beat had carried ``req_last``.
+
+Pops
+~~~~
+
+``req_rlist`` follows the Zcmp encoding: 4 is {ra}, 5 to 14 add s0 up to s(rlist-5), and 15
+is {ra, s0 to s11}. The number of registers N is ``rlist - 3`` for 4 to 14 and 13 for 15.
+Register i of the list (ra first, then s0, s1, ...; ra = x1, s0 = x8, s1 = x9, s2 to s11 =
+x18 to x27) is loaded from ``top - 4 * (N - i)``, so ra is at the lowest address and the last
+register at ``top - 4``.
+
+The frame ``[top - 4N, top)`` is read as doubleword beats from ``floor8(top - 4N)`` upwards.
+The request port splits the frame at block boundaries into pieces, each one INCR burst of 1 to
+8 beats, and each piece is checked against the regions on its own. Every read beat gives one
+writeback beat, in ascending address order: the word at the lower address goes on
+``wb_rd0``/``wb_data0``, the upper word on ``wb_rd1``/``wb_data1``, and a word outside the frame
+has its write enable low. The last beat of the pop carries ``wb_pop_done``.
+
+Regions
+-------
+
+The region table has 16 entries. An entry matches when it is enabled and
+``base <= addr[31:6] <= limit``. The lowest matching index wins. Each entry carries read and
+write permission, a device flag and a 4-bit fixed ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - no entry matches
+     - access fault
+   * - load or pop without read permission, store or push without write permission
+     - access fault
+   * - device entry
+     - every access uses the entry's fixed ID; loads never forward
+   * - normal entry
+     - ID chosen as below; every enabled device entry's ID is kept out of the choice
+   * - normal entry and every ID owned by an enabled device entry
+     - access fault
+
+At reset entries 0 to 14 are disabled, and entry 15 is enabled, normal, readable and writable,
+with base 0 and limit ``0x3ff_ffff``, so that all memory is normal until software programs
+the table.
+
+Software writes a shadow copy of the table over AHB at any time, without waiting. Writing 1 to
+``CTRL.apply`` requests that the shadow be copied to the active table. The AHB transfer ends
+as soon as the request has crossed into the core domain. From the next issue cycle on, issue
+accepts only the remaining beats of an open push. Once no push is open and the tracker and the
+store buffer are empty, the shadow is copied at one edge, ``CTRL.apply`` reads 0 again and issue
+resumes. A core thread can therefore program the table by its own stores without deadlock.
+
+Store buffer
+------------
+
+The store buffer has ``SB_ENTRIES`` entries (24 to 32, 32 as built), allocated and freed in
+order as a ring. An entry holds one store, or one piece of a push of up to eight beats.
+Tags in flops hold the block, a 16-bit word mask, the byte strobes of a sub-word store, the
+thread, the device flag, the AXI ID and the state (open, closed, sent, complete). Data sits in two
+identical SRAM copies, one read for forwarding and one for drain. Row ``entry * 8 + addr[5:3]``
+holds the doubleword's 64 data bits and 8 strobes, protected by an (80,72) SEC-DED code.
+Issue writes the tags and both copies at the same edge.
+
+Forwarding
+~~~~~~~~~~
+
+A load compares its block and word against every entry of its own thread that is not complete.
+Another thread's stores are never forwarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - no match
+     - the load reads memory
+   * - youngest matching entry covers every byte of the load
+     - the load takes its bytes from that entry
+   * - youngest matching entry misses a byte
+     - the load stalls in issue until that entry is complete, then compares again
+   * - pop whose frame piece overlaps any incomplete entry of its thread
+     - the pop stalls in issue until no such entry remains; pops never forward
+   * - device load
+     - never forwards (it waits for older stores anyway, see ordering)
+
+A store accepted in cycle n is visible to a load of the same thread that issues in any later
+cycle. Forwarded data passes the same SEC-DED check as drained data.
+
+Drain
+~~~~~
+
+Entries are sent on AW and W strictly in allocation order across all threads, one entry at a
+time, so all writes that share an ID leave in issue order and B responses on one ID complete
+entries in that order. The entry at the head of the send order waits while:
+
+- it is an open push piece;
+- an older read of its thread to the same block is outstanding (it waits for that read's last
+  beat);
+- it is a device store and an older store of its thread is not complete, or a read with its ID
+  is outstanding.
+
+Each entry is one INCR burst from its lowest to its highest written doubleword, ``awsize`` 3, or
+for a single store one beat of the store's size at the store's address. ``wstrb`` of each beat
+is the set of bytes that the entry wrote in that doubleword (0 for a doubleword that it skipped).
+An entry is freed when it is the oldest and complete.
+
+Reads and the tracker
+---------------------
+
+The tracker holds 32 read and 32 write entries. A read entry keeps its block, thread, ID, beat
+count and ROB slots. A load or pop piece issues with a read entry and sends AR in issue order.
+An R beat with ID i belongs to the oldest outstanding read with ID i; its last beat frees the
+entry. A B response with ID i completes the oldest sent write with ID i.
+
+ID choice
+~~~~~~~~~
+
+1. A device access takes its region's fixed ID.
+2. A normal access whose block matches an outstanding access of its thread in the same
+   direction takes that access's ID.
+3. Otherwise it takes the lowest idle normal ID of its direction, else the normal ID with the
+   fewest outstanding accesses of its direction (lowest index on a tie).
+
+An ID freed by a B or a last R beat that sits in its port register in cycle n is free for the
+issue in cycle n.
+
+Issue stalls
+~~~~~~~~~~~~
+
+Issue holds the operation at its head while any of these holds:
+
+- a direction's 32 tracker entries are full, or no store-buffer entry is free for a store or a
+  new push piece;
+- the thread's ROB ring lacks the slots that a load or pop needs;
+- a forwarding stall as above;
+- a device load whose thread has an incomplete store, or whose ID has an outstanding write;
+- a region-table apply is pending (push beats of an open push aside).
+
+ROB and writeback
+-----------------
+
+The ROB holds 256 beats as a ring of 64 slots for each thread. A load takes one slot and a pop
+piece one slot for each beat, at issue. Each slot holds 64 data bits and a 24-bit writeback
+descriptor under a (96,88) SEC-DED code, with a fault flag in flops for accesses that faulted at
+issue. Each thread retires its slots in order, one beat a cycle over all threads; the order
+between threads is free.
+
+A forwarded load that is its thread's oldest goes straight to the writeback register. A younger
+one writes its result into its slot through the ROB write port, and the R beat of that cycle
+waits in the R skid. The ROB write port takes at most one write a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - writeback
+   * - load or pop beat with data
+     - ``wb_valid``, register writes as above
+   * - access fault at issue, R response SLVERR or DECERR, uncorrectable ECC error in the
+       forwarding copy or the ROB
+     - ``wb_valid`` and ``wb_fault``, no register write; each pop beat on its own
+   * - single-bit ECC error
+     - corrected data, counted in ``CORR_*``
+
+Stores, faults and fences
+-------------------------
+
+A store or push piece with an access fault is dropped at issue. A B response SLVERR or
+DECERR fails its entry's stores. An uncorrectable error in the drain copy sends that beat with
+``wstrb`` 0 and fails the entry. Each failure sets its thread's bit in a pending-error set. The
+writeback port reports one thread a cycle from that set (``wb_store_error`` with
+``wb_store_error_thread``), round robin, so failures of several threads in one cycle are reported
+in consecutive cycles and none is lost. Failures of one thread before its report are merged into
+one report. ``STORE_ERRORS`` counts reports.
+
+``wb_stores_pending[t]`` is registered high at the edge that accepts a store or push beat of
+thread t, and stays high until every accepted store of thread t is complete. It falls at most two
+edges after the B transfer that completes the thread's last store. The pipeline executes a fence
+by waiting for the bit to be low.
+
+ECC and error injection
+-----------------------
+
+Each array has its own single-error-correcting, double-error-detecting code, applied on write
+and checked on read. ``INJECT`` names an array (forwarding copy, drain copy, ROB) and up to two
+codeword bit positions. The next write to that array flips those bits in the stored codeword;
+the register then disarms. One flipped bit is corrected and counted; two are uncorrectable.
+
+Ordering
+--------
+
+- Each thread's writeback beats come in its acceptance order.
+- A device region's accesses use one ID, so they stay in order in each direction. A device
+  access also waits until no access of the other direction is outstanding on its ID, and until
+  every older store of its thread is complete.
+- Writes leave in issue order (see drain). Reads leave in issue order.
+- Between threads the order of memory accesses is free, except through device IDs and the
+  shared drain order.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks everything but the AHB-Lite slave, which runs on ``clk_fabric``.
+The two are asynchronous. The only crossings are the configuration handshake and the reset
+status of each domain into the other.
+
+The configuration handshake is four-phase. The fabric side holds the address, write flag and
+data in registers without reset, raises a request and keeps all of them stable until the core
+side's acknowledge arrives through a two-flop synchronizer. The core side samples them only after
+its own two-flop synchronizer has seen the request. Read data returns the same way and is held
+stable while the acknowledge is up.
+
+Each reset asserts asynchronously in its own domain and is released through that domain's reset
+synchronizer. The handshake flops of both sides are also cleared by the other domain's reset,
+taken through a synchronizer that synchronizes its assertion as well as its release, so neither
+side changes a flop in mid-cycle of a running domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_core_n`` alone
+     - clears the core domain: store buffer, tracker, ROB, region table (to its reset values),
+       counters; AXI valids and readys, ``req_ready`` and every ``wb_*`` output low. The fabric
+       side drops a pending core access and ends it with ERROR. Any AHB access to a core-side
+       register while the core domain is in reset ends with ERROR
+   * - ``rst_fabric_n`` alone
+     - clears the AHB slave; the core domain sees it through a synchronizer and drops a pending
+       request that it has not yet acknowledged. Core traffic goes on
+   * - both
+     - both of the above
+
+Each reset must be held low for at least 160 ns (8 fabric cycles, 22 core cycles) with both
+clocks running. After ``rst_core_n`` rises, ``req_ready`` rises within 4 core edges, and an
+operation offered in the first cycle that ``req_ready`` is high is accepted.
+
+Timing of the pipeline
+----------------------
+
+With no contention, the counts below are exact. The testbench measures both latency goals as
+the number of cycles from the cycle of the transfer that starts the operation to the first cycle
+in which ``wb_valid`` shows its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - edges
+     - goal
+   * - forwarded load: acceptance at edge 0, issue and forwarding-copy read at edge 1, SRAM
+       output register at edge 2, check and byte select at edge 3, writeback register at edge 4
+     - 4
+     - at most 5
+   * - read beat of the oldest load: R transfer into its port register at edge 0, ID match and
+       encode at edge 1, ROB write at edge 2, ROB read at edge 3, SRAM output register at edge 4,
+       check, align and sign extension into the writeback register at edge 5
+     - 5
+     - at most 6
+   * - single store: acceptance at edge 0, issue at edge 1, drain-copy read at edge 2, SRAM output
+       register at edge 3, check into the AW and W registers at edge 4, AW and W transfers at
+       edge 5 at the earliest
+     - 5
+     -
+
+The write round trip is counted from a store's acceptance at edge a to the cycle in which its
+entry is free for a new allocation. With the B transfer at edge h, that cycle ends at edge h + 1,
+and the fixed part of the round trip is 6 cycles: 5 to the W transfer and 1 after the B transfer.
+With one store offered every cycle and a round trip of ``SB_ENTRIES`` cycles, the unit accepts a
+store every cycle. The testbench's bus model therefore returns each B response
+``SB_ENTRIES - 6`` edges after the W transfer of the burst's last beat.
+
+Throughput goals
+----------------
+
+- ``store_rate_pct``: stores accepted per cycle, in percent, over a window of at least 500 cycles
+  in which the pipeline offers a single-word store to normal memory every cycle, the four threads
+  in turn, with the B latency above.
+- ``read_beat_rate_pct``: writeback beats per cycle, in percent, over a window of at least 500
+  cycles in which the pipeline offers loads and pops to normal memory every cycle and the bus model
+  has a beat ready in every cycle, with a read latency that keeps fewer than 32 reads outstanding.
+
+Both are at least 99 %.
+
+Configuration registers
+-----------------------
+
+The register map is in the interface document. ID and STATUS sit on the fabric side and answer
+with no wait state. Every other register sits in the core domain behind the handshake, and its
+transfer waits until the acknowledge returns.
+
+Floorplan
+---------
+
+The ten SRAMs take 807,700 um2: six 256x32 macros of 702.83 x 136.97 um and four 256x16 macros of
+419.95 x 136.97 um. The core is a 4:1 rectangle, long axis east-west, sized so that the
+synthesized cells and the macros fill 52 % of it at the floorplan. With A the synthesized cell
+area, the core is W x W/4 with W = sqrt(4 (A + 807,700) / 0.52). The planning estimate of
+560,000 um2 gives a core of about 3,240 x 810 um. The figure as built is in the runs record.
+
+The macros stand in two rows along the long edges with their pins facing the core, so each row
+is 3 x 702.83 + 2 x 419.95 = 2,948 um wide. The north row is placed as drawn (R0) and the south
+row mirrored (MX).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, west to east
+     - macros
+   * - north
+     - ROB data high, ROB check and descriptor high, corridor, forwarding strobes and check,
+       forwarding data 0, forwarding data 1, east strip
+   * - south
+     - ROB data low, ROB check and descriptor low, corridor, drain strobes and check, drain data 0,
+       drain data 1, east strip
+
+- The issue hub (request registers, issue, tags, region table, tracker, ID table) sits in the
+  band between the forwarding and drain copies, toward the east. ROB control and retire sit in
+  the west band between the ROB macros.
+- Request and writeback pins are on the north edge at the corridor. AW, W and AR pins are on the
+  south edge at the south corridor. R and B pins are on the south edge at the east strip, so that
+  the ECO revision's move to the east edge is short. AHB-Lite, clocks, resets and scan are on the
+  west edge.
+- The macros block Metal1 to Metal4. Port buses reach the band only through the corridors and the
+  east strip, and Metal5 runs east-west over the rows.
+
+Power uses Metal1 rails, Metal5 straps east-west over the cells and across each SRAM's Metal4
+supply pins, and TopMetal1 straps north-south that carry the block's supply pins. TopMetal2 is
+left to the top level. Signals use Metal1 to Metal5. Static IR drop is at most 3 % on VDD and on
+VSS.
+
+Clocking
+--------
+
+``clk_core`` enters on the west edge and feeds every core register and SRAM clock pin. Its
+insertion delay must be at most 3.0 ns and its skew at most 0.6 ns at every corner, measured
+over registers and SRAM clock pins. A default tree across 3.2 mm is estimated at 2.6 to 2.9 ns,
+so the trunk is built from placed buffers on a wide, double-spaced rule running east down the
+band, and the leaf trees hang from it. ``clk_fabric`` feeds only the AHB-Lite slave and the
+fabric half of the crossing, near the west edge.
+
+The port budgets count from the mean clock arrival at the registers. The base design keeps an
+ECO reserve: ``wb_*`` outputs are closed at 3.8 ns of output delay and ``axi_r*``/``axi_b*``
+inputs at 3.65 ns of input delay, the ECO revision's budgets.
+
+Test
+----
+
+Scan is full, with eight chains of at most 1,000 flops. Chain 7 holds the ``clk_fabric``
+flops. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+synchronizers and forces the inferred clock gates open through their test enable with
+``scan_en``. Shift runs both clocks at 25 MHz.
