@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan.
+Each finding below was worked as a concrete case. The table keeps the case, its severity, the fix
+that the specification now carries, and the testbench run or flow run that covers it. Runs are
+named as the testbench names them (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Normal memory took only the lowest free ID and stalled without one, so a store stream at a
+       32-cycle round trip reached about half a store a cycle and the tracker never filled.
+     - serious
+     - Normal accesses take an idle non-device ID, else the least busy one, so several accesses
+       share an ID in order. Issue stalls only on a full direction or an ID-reuse hazard.
+     - ``workload`` (store and read-beat rates), issue model
+   * - R2
+     - A byte store followed by a word load of the same word had to be decided in issue, but the
+       strobes lived only in the SRAM, two cycles later.
+     - serious
+     - The tags hold a word mask and the strobes of a sub-word store, and coverage is decided in
+       issue.
+     - ``forward`` (every size and offset against partial stores)
+   * - R3
+     - A forwarded load behind a slow bus load of its thread had nowhere to wait, and a load that
+       faulted at issue had no slot.
+     - serious
+     - The oldest forwarded load goes straight to writeback, a younger one writes its ROB slot
+       through the write port while the R beat waits in the skid, and each slot has a fault flag.
+     - ``ordering`` (each thread)
+   * - R4
+     - A push that spans two 64-byte blocks put beats into the wrong block.
+     - serious
+     - The request port splits pushes and pops at block boundaries, and each piece is its own
+       entry and region check.
+     - ``pushpop`` (5 and 13 registers at every word-aligned sp mod 64)
+   * - R5
+     - Two stores to one word on two IDs, or a load then a store to one word on two IDs, could be
+       performed in the wrong order.
+     - serious
+     - An access whose block matches an outstanding access of its thread in the same direction
+       takes its ID, and a store waits at drain for an older read of its block.
+     - ``ordering`` with a bus model that reorders across IDs and serves writes first
+   * - R6
+     - An open push ahead of another thread's device write deadlocked drain and issue.
+     - serious
+     - Drain order is strict allocation order, push beats arrive with no other operation between
+       them, and one push is open at a time.
+     - issue model (deadlock), ``pushpop``
+   * - R7
+     - A pop after a push to the same frame read a stale register from memory.
+     - moderate
+     - A pop that overlaps any incomplete entry of its thread stalls until those entries are
+       complete.
+     - ``forward`` (push then pop of the same frame)
+   * - R8
+     - Counting the round trip from the bus alone left 32 entries short of one store a cycle.
+     - moderate
+     - The round trip is counted from acceptance to the cycle the entry is free, with a fixed part
+       of 6 cycles, and the bus model's B latency follows from it.
+     - ``workload`` (store rate)
+   * - R9
+     - A descriptor store to normal memory and a doorbell store to a device could be performed
+       out of order, and the pipeline could not wait for stores.
+     - moderate
+     - A device access waits until every older store of its thread is complete, and
+       ``wb_stores_pending`` lets the pipeline execute a fence.
+     - ``ordering`` (descriptor then doorbell)
+   * - R10
+     - With each side of a toggle handshake reset only by its own domain, a core reset alone
+       replayed the last AHB write and a fabric reset alone invented one.
+     - serious
+     - A four-phase handshake whose flops on both sides are cleared by either reset, each through
+       its own synchronizer.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - R11
+     - ``set_max_delay -datapath_only`` does not exist in the sign-off timer.
+     - moderate
+     - ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``.
+     - early sign-off run in CI
+   * - R12
+     - A device region's ID changed while its store was still buffered, so a later device load
+       overtook it.
+     - moderate
+     - A region change takes effect only with the tracker and store buffer empty.
+     - ``regions`` (reprogramming under traffic)
+   * - R13
+     - The plan's SRAM setup and hold figures were below the kit's slow Liberty.
+     - moderate
+     - Budgets corrected (0.97 ns setup, 1.38 ns hold), hold cells counted in the estimate.
+     - timing at placement now, at the slow and fast corners after routing
+   * - R14
+     - A default clock tree across 3.2 mm was estimated at 2.6 to 2.9 ns against 3.0 ns.
+     - moderate
+     - The trunk is designed with placed buffers on a wide, double-spaced rule.
+     - insertion-delay and skew measurement after the clock tree (not built yet)
+   * - R15
+     - A bus error and an uncorrectable drain-copy error in one cycle both needed the single
+       store-error report.
+     - moderate
+     - Failures set per-thread pending bits that are reported one a cycle, round robin, and
+       failures of one thread before its report merge.
+     - ``ecc`` (two store errors in one cycle)
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. Each was run as a directed test on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A region write that stalls issue until the store buffer is empty hangs when a push is open,
+       because the push's remaining beats cannot issue. With one open push per thread, a second
+       thread could also fill the buffer behind an open entry that is freed only in order.
+     - serious
+     - Push beats arrive with no other operation between them. A region apply stalls issue only
+       for new operations and lets the remaining beats of an open push through.
+     - ``regions`` (apply while a push is open), issue model
+   * - S2
+     - Two threads' writes on one device ID could leave in an order other than their allocation,
+       so a B response completed an entry whose data was never sent.
+     - serious
+     - Drain sends entries strictly in allocation order across threads, so the tracker's per-ID
+       order is the AW order.
+     - ``ordering``, issue model
+   * - S3
+     - A region write made by the core itself waited for its own store to complete, while that
+       store's B response waited for the AHB transfer to end.
+     - serious
+     - Region writes go to a shadow table without waiting. ``CTRL.apply`` ends its transfer once it
+       has crossed, and the copy to the active table then waits for an empty tracker and store
+       buffer.
+     - ``regions`` (apply made by a core store), issue model
+   * - S4
+     - The clock insertion delay was taken to use up the ECO revision's 3.8 ns writeback output
+       budget.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the registers, so the tree's
+       insertion delay is not part of the output path. The base design is closed with the ECO's
+       budgets on ``wb_*`` and ``axi_r*``/``axi_b*``.
+     - timing at placement with the ECO budgets
+   * - S5
+     - A fabric reset that clears the held address and data while the core samples them could
+       write a wrong region, and an asynchronously asserted reset of the other domain changes
+       flops of a running domain in mid-cycle.
+     - serious
+     - The crossing's address and data registers have no reset, and each domain takes the other's
+       reset through a synchronizer of its assertion as well as its release.
+     - ``reset_fabric`` (reset in each cycle of a crossing)
+   * - S6
+     - A fence could pass a store that was accepted but had not yet issued, because the pending
+       bit was built from the tables alone.
+     - moderate
+     - ``wb_stores_pending`` rises at the edge that accepts the store and covers the skid buffer
+       and issue.
+     - ``ordering`` (store behind a stalled load)
