@@ -351,6 +351,55 @@ The register map is in the interface document. ID and STATUS sit on the fabric s
 with no wait state. Every other register sits in the core domain behind the handshake, and its
 transfer waits until the acknowledge returns.
 
+Model checking
+--------------
+
+We checked the protocol with two Murphi models, run by ``make model`` outside CI. Both pass with
+the rules as stated here, in about four minutes on two threads.
+
+The message model covers two threads issuing three operations each, loads and stores to one
+normal word and one device register, over two normal IDs and the device's fixed ID, two
+store-buffer entries and two read entries. AW, W and B are separate messages, and W pairs with
+AW in order. The interconnect serves any ID's head next, so writes may pass reads. An R or B for
+an ID with nothing outstanding is an error. The model checks that a load sees its own latest
+store and never its own younger store, that the device sees each thread's accesses in program
+order with every older store of the thread complete, and that every state can reach idle.
+It explores 2.69 million states in 60 s.
+
+The pipeline model steps the issue stage cycle by cycle. It holds the request register, two
+store-buffer entries, two read and two write tracker entries, the ID table with busy counts, and
+a ring of two ROB slots per thread. Each thread has two operations: half and word loads and
+stores, device accesses, a store to ``CTRL.apply``, push beats in two blocks and a two-beat pop.
+One apply can also come from AHB. It checks that busy counts match the tracker, forwarded and
+memory values, per-thread writeback order, that writes on one ID leave in issue order, that a B
+or R reaches the right entry, and that no state deadlocks. It explores 9.23 million states in
+146 s.
+
+Both models leave out access faults, ECC, error responses, store-error reports,
+``wb_stores_pending``, latencies and skid buffers, AR and AW back-pressure, pops of more than one
+piece and pushes of more than two beats. The pipeline model checks deadlock by stutter detection
+and has no separate liveness property, because the liveness pass did not finish within the
+five-minute bound. Values carry only the writing thread and a one-bit generation, so a value two
+stores old goes undetected.
+
+The models settled four points that the rules above now state:
+
+- An operation that closes an open push does so when it reaches the head of issue, before its
+  own stall checks. If it closed only on issuing, a pending apply or a pop of the pushing thread
+  would deadlock.
+- A write is outstanding on its ID from issue to its B, including a store still in the buffer.
+  A device load therefore waits for another thread's buffered device store on its ID.
+- Issue in cycle n sees the tracker entries, IDs and completions freed by the port registers in
+  cycle n. Forwarding uses the tags as they stand at the start of the cycle.
+- A write to ``CTRL`` gets its B once the AHB transfer has ended. If the transfer were held until
+  the copy, a store to ``CTRL.apply`` made by a core thread would deadlock.
+
+With rules deliberately broken in copies of the models, they found: the deadlock of finding R6
+when another thread's operation leaves a push open; writes on one ID leaving out of issue order
+when drain passes an open push; a load returning a younger store when drain skips the older-read
+wait; and a device write ahead of its thread's older store (R9). Each of these is a directed case
+of the testbench.
+
 Floorplan
 ---------
 
