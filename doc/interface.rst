@@ -234,7 +234,12 @@ Configuration registers
 
 All registers are 32 bits. Only 32-bit transfers (``ahb_hsize`` 2) are supported; any other size
 ends with ERROR. An address that no register occupies reads 0, ignores writes and answers OKAY.
-Fields not listed read 0.
+Fields not listed read 0. Writes to read-only registers are ignored and answer OKAY. When a
+register write and a hardware event meet in one cycle, the write wins, so clearing a counter can
+lose that cycle's event. ``ECC_LAST`` keeps an uncorrectable error ahead of a corrected one in the
+same cycle, then the lowest array number. An ``INJECT`` with array 3 stays armed and flips nothing.
+A write of 1 to ``CTRL.apply`` at the edge of a copy leaves a new copy pending. Core-side
+registers answer after 5 to 7 wait states.
 
 .. list-table::
    :header-rows: 1

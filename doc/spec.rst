@@ -294,8 +294,23 @@ side changes a flop in mid-cycle of a running domain.
      - both of the above
 
 Each reset must be held low for at least 160 ns (8 fabric cycles, 22 core cycles) with both
-clocks running. After ``rst_core_n`` rises, ``req_ready`` rises within 4 core edges, and an
-operation offered in the first cycle that ``req_ready`` is high is accepted.
+clocks running. The tightest need inside the unit is about 66 ns: after a core reset alone, the
+fabric side must have dropped its request before the core's request synchronizer leaves reset,
+or the core would replay the last access.
+
+After ``rst_core_n`` rises, ``req_ready`` rises within 4 core edges, and an operation offered in
+the first cycle that ``req_ready`` is high is accepted. The AXI readys stay low until the same
+point. The fabric side learns of the core reset's end through its synchronizer, so core-side
+registers keep answering ERROR for up to 6 fabric cycles after ``rst_core_n`` rises, and
+``STATUS`` bit 0 falls at the same time. Software polls ``STATUS`` before its first core-side
+access.
+
+After ``rst_fabric_n`` rises, the slave's own reset synchronizer holds it in reset for two more
+fabric edges. The AHB-Lite rules keep ``ahb_hreadyout`` high in reset, so the master must start
+its first transfer no earlier than the third rising edge of ``clk_fabric`` after the release.
+
+A reset that ends an access which the core side has already performed does not undo it, so a
+write can take effect although its transfer ended with ERROR.
 
 Timing of the pipeline
 ----------------------
