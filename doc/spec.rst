@@ -61,6 +61,8 @@ Beats of one block are merged into one store-buffer entry. A beat in another blo
 open entry and opens a new one, and ``req_last`` closes the entry. Each entry is checked against
 the regions on its own. An operation that is not a push beat, or a push beat of another thread,
 while an entry is open closes that entry first, as if the previous beat had carried ``req_last``.
+Two beats that write one doubleword must follow each other. A misaligned beat inside an open
+piece is dropped on its own and the piece goes on; a misaligned first beat drops the piece.
 
 Pops
 ~~~~
@@ -227,8 +229,8 @@ waits in the R skid. The ROB write port takes at most one write a cycle.
 Stores, faults and fences
 -------------------------
 
-A store or push piece with an access fault is dropped at issue. A B response SLVERR or
-DECERR fails its entry's stores. An uncorrectable error in the drain copy sends that beat with
+A store or push beat with an access fault is dropped at issue and fails. A B response SLVERR
+or DECERR fails its entry's stores. An uncorrectable error in the drain copy sends that beat with
 ``wstrb`` 0 and fails the entry. Each failure sets its thread's bit in a pending-error set. The
 writeback port reports one thread a cycle from that set (``wb_store_error`` with
 ``wb_store_error_thread``), round robin, so failures of several threads in one cycle are reported
