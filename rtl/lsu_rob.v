@@ -188,15 +188,37 @@ module lsu_rob (
   end
 
   // ALLOCATION
-  // A faulted allocation has no beat to wait for, so its slots are marked ready at once.
-  wire [5:0]   alloc_tail = tail[alloc_thread];
-  wire [7:0]   alloc_run_base = 8'hff >> (4'd8 - alloc_count);
-  wire [127:0] alloc_run_shift = {120'd0, alloc_run_base} << alloc_tail;
-  wire [63:0]  alloc_run = alloc_run_shift[63:0] | alloc_run_shift[127:64];
-  wire [63:0]  alloc_run_end = alloc_run & ~{alloc_run[0], alloc_run[63:1]};
-  wire         alloc_faulted = alloc_en && alloc_fault;
-  wire [255:0] alloc_fault_mask = alloc_faulted ? ({192'd0, alloc_run} << {alloc_thread, 6'd0}) : 256'd0;
-  wire [255:0] alloc_last_mask = (alloc_faulted && alloc_pop_done) ? ({192'd0, alloc_run_end} << {alloc_thread, 6'd0}) : 256'd0;
+  // A faulted allocation has no beat to wait for, so its slots are marked ready. The marking is
+  // registered first and lands one edge after the issue, to keep the issue decision off the
+  // 256 slot flags.
+  reg          mark_valid;
+  reg          mark_pop_done;
+  reg  [1:0]   mark_thread;
+  reg  [3:0]   mark_count;
+  reg  [5:0]   mark_tail;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mark_valid <= 1'b0;
+    else
+      mark_valid <= alloc_en && alloc_fault;
+  end
+
+  always @(posedge clk) begin
+    if (alloc_en && alloc_fault) begin
+      mark_pop_done <= alloc_pop_done;
+      mark_thread   <= alloc_thread;
+      mark_count    <= alloc_count;
+      mark_tail     <= tail[alloc_thread];
+    end
+  end
+
+  wire [7:0]   mark_run_base = 8'hff >> (4'd8 - mark_count);
+  wire [127:0] mark_run_shift = {120'd0, mark_run_base} << mark_tail;
+  wire [63:0]  mark_run = mark_run_shift[63:0] | mark_run_shift[127:64];
+  wire [63:0]  mark_run_end = mark_run & ~{mark_run[0], mark_run[63:1]};
+  wire [255:0] alloc_fault_mask = mark_valid ? ({192'd0, mark_run} << {mark_thread, 6'd0}) : 256'd0;
+  wire [255:0] alloc_last_mask = (mark_valid && mark_pop_done) ? ({192'd0, mark_run_end} << {mark_thread, 6'd0}) : 256'd0;
 
   // SLOT FLAGS
   wire [255:0] write_onehot = wr_valid ? (256'd1 << wr_row) : 256'd0;
