@@ -117,8 +117,10 @@ resumes. A core thread can therefore program the table by its own stores without
 Store buffer
 ------------
 
-The store buffer has ``SB_ENTRIES`` entries (24 to 32, 32 as built), allocated and freed in
-order as a ring. An entry holds one store, or one piece of a push of up to eight beats.
+The store buffer has ``SB_ENTRIES`` entries, allocated and freed in order as a ring. The
+requirements allow 24 to 32 and ask for the count nearest 30,000 cells. At the first synthesis
+the unit had 55,944 cells (10,018 registers) with 32 entries and 52,834 cells (9,456 registers)
+with 24, so it is built with 24. An entry holds one store, or one piece of a push of up to eight beats.
 Tags in flops hold the block, a 16-bit word mask, the byte strobes of a sub-word store, the
 thread, the device flag, the AXI ID and the state (open, closed, sent, complete). Data sits in two
 identical SRAM copies, one read for forwarding and one for drain. Row ``entry * 8 + addr[5:3]``

@@ -1,6 +1,6 @@
 // Load-store unit of the four-thread RV32 core.
 module lsu #(
-  parameter SB_ENTRIES = 32
+  parameter SB_ENTRIES = 24
 ) (
   input  wire        clk_core,
   input  wire        clk_fabric,
