@@ -256,8 +256,11 @@ module lsu_sb_drain (
   reg  [3:0] error_set;
   reg  [1:0] turn;
 
-  wire [3:0] new_errors = ({3'd0, wr_error} << complete_thread) | ({3'd0, fail} << p2_thread)
-                        | ({3'd0, store_fault} << store_fault_thread);
+  // Threads come from registers without reset, so each term is gated before its shift to keep X out of the set.
+  wire [3:0] bus_error = wr_error ? (4'd1 << complete_thread) : 4'd0;
+  wire [3:0] ecc_error = fail ? (4'd1 << p2_thread) : 4'd0;
+  wire [3:0] issue_error = store_fault ? (4'd1 << store_fault_thread) : 4'd0;
+  wire [3:0] new_errors = bus_error | ecc_error | issue_error;
   wire [3:0] rotated = (error_set >> turn) | (error_set << (3'd4 - {1'b0, turn}));
   wire [1:0] offset = rotated[0] ? 2'd0 : (rotated[1] ? 2'd1 : ((rotated[2] | ~rotated[3]) ? 2'd2 : 2'd3));
   wire [1:0] pick = turn + offset;
