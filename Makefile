@@ -6,6 +6,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 -include model/model.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place image equiv early check ci ci-flow clean FORCE
 .SECONDEXPANSION:
