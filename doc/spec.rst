@@ -319,29 +319,30 @@ write can take effect although its transfer ended with ERROR.
 Timing of the pipeline
 ----------------------
 
-With no contention, the counts below are exact. The testbench measures both latency goals as
-the number of cycles from the cycle of the transfer that starts the operation to the first cycle
-in which ``wb_valid`` shows its result.
+With no contention, the counts below are exact. Both latency goals are counted in cycles from
+the cycle of the transfer that starts the operation to the first cycle in which ``wb_valid``
+shows its result. A writeback register loaded at edge n shows in cycle n + 1, so the count is one
+more than the number of the edge that loads the register.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - edges
+     - cycles
      - goal
    * - forwarded load: acceptance at edge 0, issue and forwarding-copy read at edge 1, SRAM
        output register at edge 2, check and byte select at edge 3, writeback register at edge 4
-     - 4
+     - 5
      - at most 5
    * - read beat of the oldest load: R transfer into its port register at edge 0, ID match and
        encode at edge 1, ROB write at edge 2, ROB read at edge 3, SRAM output register at edge 4,
        check, align and sign extension into the writeback register at edge 5
-     - 5
+     - 6
      - at most 6
    * - single store: acceptance at edge 0, issue at edge 1, drain-copy read at edge 2, SRAM output
        register at edge 3, check into the AW and W registers at edge 4, AW and W transfers at
        edge 5 at the earliest
-     - 5
+     - 5 (edge of the transfer)
      -
 
 The write round trip is counted from a store's acceptance at edge a to the cycle in which its
