@@ -232,64 +232,90 @@ module lsu_tracker (
   endgenerate
 
   // LIST UPDATE
+  // Every bit and pointer is written by its own block with one priority order (allocation over
+  // free), so the update does not rest on the order of indexed assignments in one block.
+  wire [4:0] ralloc_tail = rtail_ptr[5*choice_id +: 5];
+  wire [4:0] send_tail = wtail_ptr[5*send_id +: 5];
+  wire       ralloc_link = rd_alloc & rlist_after[choice_id];
+  wire       send_link = send_en & wlist_after[send_id];
+
+  genvar k;
+  generate
+    for (k = 0; k < 32; k = k + 1) begin : g_entry_flags
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rvalid[k] <= 1'b0;
+          rnext_valid[k] <= 1'b0;
+          wnext_valid[k] <= 1'b0;
+        end else begin
+          if (rd_alloc & (ralloc_entry == k))
+            rvalid[k] <= 1'b1;
+          else if (r_free & (r_entry == k))
+            rvalid[k] <= 1'b0;
+
+          if (rd_alloc & (ralloc_entry == k))
+            rnext_valid[k] <= 1'b0;
+          else if (ralloc_link & (ralloc_tail == k))
+            rnext_valid[k] <= 1'b1;
+
+          if (send_en & (send_entry == k))
+            wnext_valid[k] <= 1'b0;
+          else if (send_link & (send_tail == k))
+            wnext_valid[k] <= 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (send_link & (send_tail == k))
+          wnext_q[5*k +: 5] <= send_entry;
+      end
+    end
+
+    for (k = 0; k < 16; k = k + 1) begin : g_id_lists
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rlist[k] <= 1'b0;
+          rhead_ptr[5*k +: 5] <= 5'd0;
+          rtail_ptr[5*k +: 5] <= 5'd0;
+          wlist[k] <= 1'b0;
+          whead_ptr[5*k +: 5] <= 5'd0;
+          wtail_ptr[5*k +: 5] <= 5'd0;
+        end else begin
+          if (rd_alloc & (choice_id == k))
+            rlist[k] <= 1'b1;
+          else if (r_free & (r_id == k) & ~rnext_valid[r_entry])
+            rlist[k] <= 1'b0;
+
+          if (rd_alloc & (choice_id == k) & ~rlist_after[k])
+            rhead_ptr[5*k +: 5] <= ralloc_entry;
+          else if (r_free & (r_id == k) & rnext_valid[r_entry])
+            rhead_ptr[5*k +: 5] <= rnext_q[5*r_entry +: 5];
+
+          if (rd_alloc & (choice_id == k))
+            rtail_ptr[5*k +: 5] <= ralloc_entry;
+
+          if (send_en & (send_id == k))
+            wlist[k] <= 1'b1;
+          else if (b_hit & (b_id == k) & ~wnext_valid[b_entry])
+            wlist[k] <= 1'b0;
+
+          if (send_en & (send_id == k) & ~wlist_after[k])
+            whead_ptr[5*k +: 5] <= send_entry;
+          else if (b_hit & (b_id == k) & wnext_valid[b_entry])
+            whead_ptr[5*k +: 5] <= wnext_q[5*b_entry +: 5];
+
+          if (send_en & (send_id == k))
+            wtail_ptr[5*k +: 5] <= send_entry;
+        end
+      end
+    end
+  endgenerate
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rvalid <= 32'd0;
+    if (!rst_n)
       ryoung <= 32'd0;
-      rnext_valid <= 32'd0;
-      rlist <= 16'd0;
-      rhead_ptr <= 80'd0;
-      rtail_ptr <= 80'd0;
-      wlist <= 16'd0;
-      whead_ptr <= 80'd0;
-      wtail_ptr <= 80'd0;
-      wnext_valid <= 32'd0;
-    end else begin
-      if (r_free) begin
-        rvalid[r_entry] <= 1'b0;
-        if (rnext_valid[r_entry]) begin
-          rhead_ptr[5*r_id +: 5] <= rnext_q[5*r_entry +: 5];
-        end else begin
-          rlist[r_id] <= 1'b0;
-        end
-      end
-      if (rd_alloc) begin
-        rvalid[ralloc_entry] <= 1'b1;
-        ryoung <= (ryoung & ~rmatch) | rfirst;
-        rnext_valid[ralloc_entry] <= 1'b0;
-        rtail_ptr[5*choice_id +: 5] <= ralloc_entry;
-        rlist[choice_id] <= 1'b1;
-        if (rlist_after[choice_id]) begin
-          rnext_valid[rtail_ptr[5*choice_id +: 5]] <= 1'b1;
-        end else begin
-          rhead_ptr[5*choice_id +: 5] <= ralloc_entry;
-        end
-      end
-
-      if (b_hit) begin
-        if (wnext_valid[b_entry]) begin
-          whead_ptr[5*b_id +: 5] <= wnext_q[5*b_entry +: 5];
-        end else begin
-          wlist[b_id] <= 1'b0;
-        end
-      end
-      if (send_en) begin
-        wnext_valid[send_entry] <= 1'b0;
-        wtail_ptr[5*send_id +: 5] <= send_entry;
-        wlist[send_id] <= 1'b1;
-        if (wlist_after[send_id]) begin
-          wnext_valid[wtail_ptr[5*send_id +: 5]] <= 1'b1;
-        end else begin
-          whead_ptr[5*send_id +: 5] <= send_entry;
-        end
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (send_en & wlist_after[send_id]) begin
-      wnext_q[5*wtail_ptr[5*send_id +: 5] +: 5] <= send_entry;
-    end
+    else if (rd_alloc)
+      ryoung <= (ryoung & ~rmatch) | rfirst;
   end
 
   // BUSY COUNTS
