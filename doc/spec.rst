@@ -465,10 +465,14 @@ Clocking
 
 ``clk_core`` enters on the west edge and feeds every core register and SRAM clock pin. Its
 insertion delay must be at most 3.0 ns and its skew at most 0.6 ns at every corner, measured
-over registers and SRAM clock pins. A default tree across 3.2 mm is estimated at 2.6 to 2.9 ns,
-so the trunk is built from placed buffers on a wide, double-spaced rule running east down the
-band, and the leaf trees hang from it. ``clk_fabric`` feeds only the AHB-Lite slave and the
-fabric half of the crossing, near the west edge.
+over registers and SRAM clock pins. The plan estimated 2.6 to 2.9 ns for a default tree across
+3.2 mm and asked for a designed trunk of placed buffers on a wide, double-spaced rule. We built
+that trunk and compared it with one run of the tree builder over the whole clock (leaf clusters of
+eight, a skew bound of 0.30 ns, double spacing on the upper levels). The trunk left the 1,353
+inferred clock gates either without trees of their own or unbalanced against their tap, while the
+tree builder balanced them at 1.8 to 1.9 ns of insertion delay at the slow corner. The design
+therefore uses the tree builder, and the runs record gives the comparison. ``clk_fabric`` feeds
+only the AHB-Lite slave and the fabric half of the crossing, near the west edge.
 
 The port budgets count from the mean clock arrival at the registers. The base design keeps an
 ECO reserve: ``wb_*`` outputs are closed at 3.8 ns of output delay and ``axi_r*``/``axi_b*``
@@ -477,7 +481,8 @@ inputs at 3.65 ns of input delay, the ECO revision's budgets.
 Test
 ----
 
-Scan is full, with eight chains of at most 1,000 flops. Chain 7 holds the ``clk_fabric``
-flops. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+Scan is full, with eight chains. Chain 7 holds the 86 ``clk_fabric`` flops, and the seven
+core chains share the 9,370 core flops, about 1,340 each. The plan asked for at most 1,000 flops
+a chain, which the eight scan ports cannot give at this flop count, so that target stays open. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
 synchronizers and forces the inferred clock gates open through their test enable with
 ``scan_en``. Shift runs both clocks at 25 MHz.
