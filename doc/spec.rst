@@ -302,8 +302,10 @@ clocks running. The tightest need inside the unit is about 66 ns: after a core r
 fabric side must have dropped its request before the core's request synchronizer leaves reset,
 or the core would replay the last access.
 
-After ``rst_core_n`` rises, ``req_ready`` rises within 4 core edges, and an operation offered in
-the first cycle that ``req_ready`` is high is accepted. The AXI readys stay low until the same
+After ``rst_core_n`` rises, the core reset synchronizer releases the core domain at the second
+core edge, so ``req_ready`` is still low after the first two edges and rises within 4 edges. An
+operation offered in the first cycle that ``req_ready`` is high is accepted. In scan mode the
+synchronizer is bypassed. The AXI readys stay low until the same
 point. The fabric side learns of the core reset's end through its synchronizer, so core-side
 registers keep answering ERROR for up to 6 fabric cycles after ``rst_core_n`` rises, and
 ``STATUS`` bit 0 falls at the same time. Software polls ``STATUS`` before its first core-side
