@@ -305,6 +305,7 @@ package lsu_ref_pkg;
     longint max_fwd_latency = -1;
     longint max_read_latency = -1;
     bit measure_latency;
+    int fwd_latency_exact;       // every forwarded load takes exactly this many cycles, 0 for any
     bit trace;
     bit either_memory;           // loads may see memory as performed instead of in program order
     longint last_store_cycle;
@@ -993,6 +994,9 @@ package lsu_ref_pkg;
       end
       if (rec.forwarded) begin
         last_fwd_latency = at - rec.accept_cycle;
+        if (fwd_latency_exact != 0 && last_fwd_latency != fwd_latency_exact)
+          fail($sformatf("forwarded load t%0d seq %0d took %0d cycles, expected %0d", thread, rec.seq, last_fwd_latency,
+                         fwd_latency_exact));
         if (measure_latency && last_fwd_latency > max_fwd_latency)
           max_fwd_latency = last_fwd_latency;
       end else if (rec.r_cycle >= 0) begin

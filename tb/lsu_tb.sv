@@ -134,8 +134,16 @@ module lsu_tb;
     forever #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
   end
 
-  always @(posedge clk_core)
+  realtime last_core_edge_time = -1.0;
+  realtime core_release_time = -1.0;
+  bit release_on_edge;           // rst_core_n rose at a clock edge, so that edge may or may not count
+
+  always @(posedge clk_core) begin
     edges <= edges + 1;
+    last_core_edge_time = $realtime;
+    if ($realtime == core_release_time)
+      release_on_edge = 1;
+  end
 
   always @(posedge clk_fabric)
     fabric_edges <= fabric_edges + 1;
@@ -836,6 +844,8 @@ module lsu_tb;
     if ($test$plusargs("trace"))
       $display("core reset released in cycle %0d", edges + 1);
     core_release_cycle = edges;
+    core_release_time = $realtime;
+    release_on_edge = $realtime == last_core_edge_time;
     expect_ready_rise = 1;
   end
 
@@ -854,9 +864,13 @@ module lsu_tb;
     end else begin
       if (expect_ready_rise && !req_ready && (axi_bready || axi_rready))
         fail("an AXI ready rose before req_ready after the core reset");
+      // The reset synchronizer releases the core at the second edge, so req_ready rises at the third.
+      if (expect_ready_rise && req_ready && edges - core_release_cycle <= 2 && !release_on_edge && !scan_mode)
+        fail($sformatf("req_ready high after only %0d core edges since rst_core_n rose", edges - core_release_cycle));
       if (expect_ready_rise && req_ready)
         expect_ready_rise = 0;
-      if (expect_ready_rise && edges - core_release_cycle >= ready_rise_limit) begin
+      // In scan mode the reset reaches the domain at once and req_ready rises at the first edge.
+      if (expect_ready_rise && edges - core_release_cycle >= (scan_mode ? 2 : ready_rise_limit)) begin
         fail($sformatf("req_ready still low %0d edges after rst_core_n rose", edges - core_release_cycle));
         expect_ready_rise = 0;
       end
@@ -1136,6 +1150,8 @@ module lsu_tb;
   int weight_error = 3;
   int weight_fence = 1;
   int traffic_max_gap = 2;
+  int weight_reload = 30;        // percent of loads that go back to a recent store of their thread
+  bit [31:0] recent_stores[4][$];
   bit traffic_stop;
 
   function automatic bit [1:0] random_size();
@@ -1154,11 +1170,16 @@ module lsu_tb;
     bit [1:0] size = random_size();
     bit [31:0] address = aligned(data_area(thread) + $urandom_range(1023, 0), size);
     if (pick < weight_load) begin
+      if (recent_stores[thread].size() > 0 && chance(weight_reload))
+        address = aligned(recent_stores[thread][$urandom_range(recent_stores[thread].size() - 1, 0)], size);
       load(thread, size, 1'($urandom), address, gap);
       return;
     end
     pick -= weight_load;
     if (pick < weight_store) begin
+      recent_stores[thread].push_back(address);
+      if (recent_stores[thread].size() > 8)
+        void'(recent_stores[thread].pop_front());
       store(thread, size, address, {$urandom, $urandom}, gap);
       return;
     end
@@ -1252,6 +1273,8 @@ module lsu_tb;
 
   `include "lsu_tb_tests.svh"
 
+  lsu_tests tests;
+
   initial begin
     real period_arg;
     if ($value$plusargs("period_ns=%f", period_arg))
@@ -1264,7 +1287,8 @@ module lsu_tb;
     scoreboard.trace = $test$plusargs("trace");
     bus_default();
     start_up();
-    run_test();
+    tests = new();
+    tests.run_test();
     finish();
   end
 

@@ -1,1132 +1,1285 @@
   // DIRECTED AND RANDOM TESTS
+  // Tests are methods of a class, so that each compiles as a function of its own instead of being
+  // inlined with all others into the initial block, which made the C++ build take minutes.
+  class lsu_tests;
 
-  function automatic bit [3:0] rlist_of(int count);
-    return count == 13 ? 4'd15 : 4'(count + 3);
-  endfunction
+    function bit [3:0] rlist_of(int count);
+      return count == 13 ? 4'd15 : 4'(count + 3);
+    endfunction
 
-  task automatic expect_value(string what, longint seen, longint expected);
-    if (seen != expected)
-      fail($sformatf("%s: %0d, expected %0d", what, seen, expected));
-  endtask
+    task expect_value(string what, longint seen, longint expected);
+      if (seen != expected)
+        fail($sformatf("%s: %0d, expected %0d", what, seen, expected));
+    endtask
 
-  bit [11:0] status_registers[9] = '{12'h020, 12'h024, 12'h028, 12'h030, 12'h034, 12'h038, 12'h040, 12'h044, 12'h010};
+    bit [11:0] status_registers[9] = '{12'h020, 12'h024, 12'h028, 12'h030, 12'h034, 12'h038, 12'h040, 12'h044, 12'h010};
 
-  task automatic check_counters();
-    foreach (status_registers[i])
-      ahb_check(status_registers[i]);
-  endtask
+    task check_counters();
+      foreach (status_registers[i])
+        ahb_check(status_registers[i]);
+    endtask
 
-  task automatic memory_check(string where);
-    int mismatches = scoreboard.memory_check();
-    if (mismatches != 0)
-      fail($sformatf("%s: %0d bytes of memory differ from program order", where, mismatches));
-  endtask
+    task memory_check(string where);
+      int mismatches = scoreboard.memory_check();
+      if (mismatches != 0)
+        fail($sformatf("%s: %0d bytes of memory differ from program order", where, mismatches));
+    endtask
 
-  task automatic keep_offering(int count);
-    while (req_q.size() > count)
-      @(posedge clk_core);
-  endtask
-
-  // WORKLOAD
-  task automatic test_workload();
-    int window = 600;
-    longint offered_cycles;
-    real store_rate, read_rate;
-    int most_reads;
-
-    b_latency_min = SB_ENTRIES - 6;
-    b_latency_max = SB_ENTRIES - 6;
-    r_latency_min = 12;
-    r_latency_max = 12;
-    weight_load = 35;
-    weight_store = 35;
-    weight_push = 10;
-    weight_pop = 10;
-    weight_device = 0;
-    weight_fault = 0;
-    weight_error = 0;
-    weight_fence = 1;
-    traffic_max_gap = 1;
-    random_traffic(1500);
-    quiesce("workload mix");
-
-    // store window
-    fork
-      begin
-        for (int i = 0; i < 1000; i++) begin
-          keep_offering(4);
-          store(2'(i % 4), 2'd2, data_area(2'(i % 4)) + 32'h400 + 4 * ((i / 4) % 256), {$urandom, $urandom});
-        end
-      end
-      begin
-        longint start = accepted_stores;
-        while (accepted_stores < start + 150)
-          @(posedge clk_core);
-        window_accepts = 0;
-        offered_cycles = 0;
-        count_window = 1;
-        repeat (window) begin
-          @(negedge clk_core);
-          offered_cycles += req_valid;
-        end
+    task keep_offering(int count);
+      while (req_q.size() > count)
         @(posedge clk_core);
-        count_window = 0;
-        store_rate = 100.0 * window_accepts / window;
-        if (offered_cycles != window)
-          fail($sformatf("store window: a store was offered in only %0d of %0d cycles", offered_cycles, window));
-      end
-    join
-    quiesce("workload stores");
+    endtask
 
-    // read window
-    fork
-      begin
-        for (int i = 0; i < 1100; i++) begin
-          bit [1:0] thread = 2'(i % 4);
-          keep_offering(4);
-          if (i % 16 == 15)
-            pop(thread, stack_area(thread) + 32'h200 + 4 * $urandom_range(63, 0), 4'($urandom_range(5, 4)));
-          else
-            load(thread, 2'd2, 1'b0, data_area(thread) + 4 * $urandom_range(255, 0));
-        end
-      end
-      begin
-        longint start = accepted_ops;
-        while (accepted_ops < start + 200)
-          @(posedge clk_core);
-        window_beats = 0;
-        offered_cycles = 0;
-        most_reads = 0;
-        count_window = 1;
-        repeat (window) begin
-          @(negedge clk_core);
-          offered_cycles += req_valid;
-          if (bus_reads > most_reads)
-            most_reads = bus_reads;
-        end
-        @(posedge clk_core);
-        count_window = 0;
-        read_rate = 100.0 * window_beats / window;
-        if (offered_cycles != window)
-          fail($sformatf("read window: an operation was offered in only %0d of %0d cycles", offered_cycles, window));
-      end
-    join
-    quiesce("workload reads");
-    $display("read window: at most %0d reads outstanding on the bus", most_reads);
-    check_counters();
-    memory_check("workload");
-    $display("FIGURE store_rate_pct %0.1f", store_rate);
-    $display("FIGURE read_beat_rate_pct %0.1f", read_rate);
-  endtask
+    // WORKLOAD
+    task test_workload();
+      int window = 600;
+      longint offered_cycles;
+      real store_rate, read_rate;
+      int most_reads;
 
-  // LATENCY AND ID CHOICE
-  task automatic test_latency();
-    int ids[$];
-    scoreboard.measure_latency = 1;
-    b_latency_min = 4;
-    b_latency_max = 4;
-    for (int t = 0; t < 4; t++)
-      for (int size = 0; size < 3; size++) begin
-        bit [31:0] address = data_area(2'(t)) + 32'h40 * (size + 1) + (size == 0 ? 3 : size == 1 ? 2 : 4);
-        longint store_cycle;
-        aw_log_cycle.delete();
-        store(2'(t), 2'(size), address, {$urandom, $urandom});
-        load(2'(t), 2'(size), 1'(t), address);
-        quiesce("forwarded load");
-        expect_value($sformatf("t%0d size %0d forwarded load cycles", t, size), scoreboard.last_fwd_latency, 5);
-        store_cycle = scoreboard.last_store_cycle;
-        if (aw_log_cycle.size() == 1)
-          expect_value("single store: acceptance to AW and W transfer", aw_log_cycle[0] - store_cycle, 5);
-        else
-          fail("single store: no AW seen");
-        load(2'(t), 2'(size), 1'(t + 1), address + 32'h400);
-        quiesce("read beat");
-        expect_value($sformatf("t%0d size %0d read beat cycles", t, size), scoreboard.last_read_latency, 6);
-      end
-    scoreboard.measure_latency = 0;
+      b_latency_min = SB_ENTRIES - 6;
+      b_latency_max = SB_ENTRIES - 6;
+      r_latency_min = 12;
+      r_latency_max = 12;
+      weight_load = 35;
+      weight_store = 35;
+      weight_push = 10;
+      weight_pop = 10;
+      weight_device = 0;
+      weight_fault = 0;
+      weight_error = 0;
+      weight_fence = 1;
+      traffic_max_gap = 1;
+      random_traffic(1500);
+      quiesce("workload mix");
 
-    // reads: lowest idle ID, same block same ID, then the least busy
-    r_latency_min = 90;
-    r_latency_max = 90;
-    ar_log_id.delete();
-    load(0, 2, 0, data_area(0) + 32'h1000);
-    load(0, 2, 0, data_area(0) + 32'h1040);
-    load(0, 2, 0, data_area(0) + 32'h1004);
-    for (int i = 0; i < 14; i++)
-      load(0, 2, 0, data_area(0) + 32'h1080 + 32'h40 * i);
-    load(0, 2, 0, data_area(0) + 32'h2000);
-    load(0, 2, 0, data_area(0) + 32'h2040);
-    load(1, 2, 0, data_area(0) + 32'h1000);
-    ids = '{0, 1, 0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 1, 2, 3};
-    quiesce("read IDs");
-    if (ar_log_id.size() != ids.size())
-      fail($sformatf("read IDs: %0d ARs, expected %0d", ar_log_id.size(), ids.size()));
-    else
-      foreach (ids[i])
-        if (ar_log_id[i] != ids[i])
-          fail($sformatf("read %0d to %08x took ID %0d, expected %0d", i, ar_log_address[i], ar_log_id[i], ids[i]));
-    r_latency_min = 3;
-    r_latency_max = 3;
-
-    // writes
-    b_latency_min = 60;
-    b_latency_max = 60;
-    aw_log_id.delete();
-    store(1, 2, data_area(1) + 32'h1000, 1);
-    store(1, 2, data_area(1) + 32'h1040, 2);
-    store(1, 2, data_area(1) + 32'h1008, 3);
-    store(2, 2, data_area(2) + 32'h1000, 4);
-    store(1, 1, data_area(1) + 32'h1082, 5);
-    ids = '{0, 1, 0, 2, 3};
-    quiesce("write IDs");
-    foreach (ids[i])
-      if (i < aw_log_id.size() && aw_log_id[i] != ids[i])
-        fail($sformatf("write %0d to %08x took ID %0d, expected %0d", i, aw_log_address[i], aw_log_id[i], ids[i]));
-    b_latency_min = 4;
-    b_latency_max = 4;
-    check_counters();
-    memory_check("latency");
-    $display("FIGURE fwd_load_cycles %0d", scoreboard.max_fwd_latency);
-    $display("FIGURE read_beat_cycles %0d", scoreboard.max_read_latency);
-  endtask
-
-  // FORWARDING
-  task automatic test_forward();
-    int pairs = 0;
-    int reads_before, forwarded_before, expected_forwards = 0;
-    bit [1:0] sizes[14] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2};
-    int offsets[14] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 2, 4, 6, 0, 4};
-    set_region(0, 32'h4000_0000, 32'h4000_03c0, {4'd9, 4'b1111});
-    apply_table();
-    b_latency_min = 14;
-    b_latency_max = 14;
-    reads_before = scoreboard.read_count;
-    forwarded_before = scoreboard.forwarded_loads;
-
-    // every store size and offset against every load size and offset of one doubleword
-    for (int s = 0; s < 14; s++)
-      for (int l = 0; l < 14; l++) begin
-        bit [1:0] thread = 2'(pairs % 4);
-        bit [31:0] base = data_area(thread) + 32'h40 * (pairs % 16) + 8 * ((pairs / 16) % 8);
-        bit covered = offsets[l] >= offsets[s] && offsets[l] + (1 << sizes[l]) <= offsets[s] + (1 << sizes[s]);
-        store(thread, sizes[s], base + offsets[s], {$urandom, $urandom});
-        load(thread, sizes[l], 1'($urandom), base + offsets[l]);
-        expected_forwards += covered;
-        pairs++;
-        if (pairs % 32 == 0)
-          quiesce("forwarding pairs");
-      end
-    quiesce("forwarding pairs");
-    expect_value("loads forwarded", scoreboard.forwarded_loads - forwarded_before, expected_forwards);
-    expect_value("reads on the bus", scoreboard.read_count - reads_before, pairs - expected_forwards);
-
-    // youngest match decides
-    store(0, 2, data_area(0) + 32'h800, {$urandom, $urandom});
-    store(0, 0, data_area(0) + 32'h801, {$urandom, $urandom});
-    load(0, 2, 0, data_area(0) + 32'h800);
-    store(0, 0, data_area(0) + 32'h845, {$urandom, $urandom});
-    store(0, 2, data_area(0) + 32'h844, {$urandom, $urandom});
-    load(0, 0, 1, data_area(0) + 32'h845);
-    store(0, 1, data_area(0) + 32'h882, {$urandom, $urandom});
-    store(0, 0, data_area(0) + 32'h885, {$urandom, $urandom});
-    load(0, 2, 0, data_area(0) + 32'h884);
-    load(0, 1, 1, data_area(0) + 32'h882);
-    quiesce("youngest match");
-
-    // push entries forward to loads, pops stall until the push is complete
-    for (int t = 0; t < 4; t++) begin
-      bit [31:0] top = stack_area(2'(t)) + 32'h200 + 4 * t;
-      push_frame(2'(t), top, 5, 1'(t), 1'(t >> 1));
-      load(2'(t), 2, 0, top - 8);
-      load(2'(t), 1, 1, top - 18);
-      pop(2'(t), top, rlist_of(5));
-    end
-    quiesce("push then pop");
-    for (int t = 0; t < 4; t++) begin
-      bit [31:0] top = stack_area(2'(t)) + 32'h300 + 4 * t;
-      push_frame(2'(t), top, 2);
-      for (int i = 0; i < 15; i++)
-        load(2'(t), 2, 0, data_area(2'(t)) + 32'h900 + 4 * i);
-      pop(2'(t), top + 32'h24, 4'd15);
-    end
-    quiesce("pop over part of a push");
-
-    // another thread's store never forwards
-    scoreboard.either_memory = 1;
-    for (int t = 0; t < 4; t++) begin
-      bit [31:0] address = data_area(2'(t)) + 32'h600;
-      reads_before = scoreboard.read_count;
-      store(2'(t), 2, address, {$urandom, $urandom});
-      load(2'((t + 1) % 4), 2, 0, address);
-      load(2'((t + 2) % 4), 0, 1, address + 1);
-      quiesce("other thread");
-      expect_value("other-thread loads on the bus", scoreboard.read_count - reads_before, 2);
-    end
-    scoreboard.either_memory = 0;
-
-    // device loads never forward
-    for (int t = 0; t < 4; t++) begin
-      bit [31:0] address = device_area(2'(t), 0) + 32'h10;
-      reads_before = scoreboard.read_count;
-      store(2'(t), 2, address, {$urandom, $urandom});
-      load(2'(t), 2, 0, address);
-      quiesce("device load");
-      expect_value("device load on the bus", scoreboard.read_count - reads_before, 1);
-    end
-    check_counters();
-    memory_check("forward");
-  endtask
-
-  // ORDERING
-  task automatic test_ordering();
-    program_regions();
-    set_region(6, WRITE_ERRORS, WRITE_ERRORS + 32'hfc0, {4'd9, 4'b1111});
-    apply_table();
-    reorder = 1;
-    interleave = 1;
-    aw_ready_pct = 80;
-    w_ready_pct = 80;
-    ar_ready_pct = 80;
-    r_latency_min = 20;
-    r_latency_max = 60;
-    b_latency_min = 1;
-    b_latency_max = 4;
-
-    // load then store of one word: the write must wait for the read
-    for (int t = 0; t < 4; t++) begin
-      bit [31:0] address = data_area(2'(t)) + 32'h100;
-      load(2'(t), 2, 0, address);
-      store(2'(t), 2, address, {$urandom, $urandom});
-      load(2'(t), 2, 0, address + 32'h4);
-      store(2'(t), 0, address + 32'h5, {$urandom, $urandom});
-      store(2'(t), 2, address + 32'h40, {$urandom, $urandom});
-      store(2'(t), 2, address + 32'h40, {$urandom, $urandom});
-      load(2'(t), 2, 0, address + 32'h40);
-    end
-    quiesce("load then store");
-
-    // descriptor then doorbell
-    for (int t = 0; t < 4; t++) begin
-      store(2'(t), 2, data_area(2'(t)) + 32'h180, {$urandom, $urandom});
-      store(2'(t), 2, data_area(2'(t)) + 32'h1c4, {$urandom, $urandom});
-      store(2'(t), 2, device_area(2'(t), 0), {$urandom, $urandom});
-      load(2'(t), 2, 0, device_area(2'(t), 0) + 4);
-      store(2'(t), 2, device_area(2'(t), 1), {$urandom, $urandom});
-    end
-    quiesce("descriptor then doorbell");
-
-    // a forwarded load behind a slow bus load, every thread
-    r_latency_min = 70;
-    r_latency_max = 70;
-    for (int t = 0; t < 4; t++) begin
-      load(2'(t), 2, 0, data_area(2'(t)) + 32'h200);
-      store(2'(t), 2, data_area(2'(t)) + 32'h240, {$urandom, $urandom});
-      load(2'(t), 2, 0, data_area(2'(t)) + 32'h240);
-      load(2'(t), 1, 1, data_area(2'(t)) + 32'h242);
-    end
-    r_latency_min = 2;
-    r_latency_max = 4;
-    for (int t = 0; t < 4; t++)
-      load(2'(t), 2, 0, data_area(2'(t)) + 32'h280);
-    quiesce("forwarded load behind a bus load");
-
-    // a store waits in the skid behind a stalled device load and must already count as pending
-    b_latency_min = 40;
-    b_latency_max = 40;
-    store(0, 2, device_area(0, 0) + 32'h30, {$urandom, $urandom});
-    load(0, 2, 0, device_area(0, 0) + 32'h34);
-    store(1, 2, data_area(1) + 32'h340, {$urandom, $urandom});
-    store(2, 0, data_area(2) + 32'h341, {$urandom, $urandom});
-    push_frame(3, stack_area(3) + 32'h340, 3);
-    quiesce("stores behind a stalled load");
-    b_latency_min = 1;
-    b_latency_max = 4;
-
-    // one ID in order: many reads of one block
-    r_latency_min = 5;
-    r_latency_max = 40;
-    for (int i = 0; i < 8; i++)
-      for (int t = 0; t < 4; t++)
-        load(2'(t), 2, 0, data_area(2'(t)) + 32'h300 + 4 * i);
-    quiesce("one block, one ID");
-
-    // writes on one device ID from two threads; only thread 0's fail
-    for (int i = 0; i < 6; i++) begin
-      store(0, 2, WRITE_ERRORS + 32'h40 * i, {$urandom, $urandom});
-      store(1, 2, WRITE_ERRORS + 32'h800 + 32'h40 * i, {$urandom, $urandom});
-    end
-    quiesce("shared device ID");
-    if (scoreboard.reports_thread[1] != 0)
-      fail($sformatf("thread 1 got %0d store error reports for stores that succeeded", scoreboard.reports_thread[1]));
-    if (scoreboard.reports_thread[0] == 0)
-      fail("thread 0 got no store error report");
-
-    // random traffic on the reordering bus
-    bus_random();
-    reorder = 1;
-    random_traffic(1200);
-    quiesce("ordering traffic");
-    check_counters();
-    memory_check("ordering");
-  endtask
-
-  // REGIONS AND CONFIGURATION
-  task automatic ahb_expect(bit write, bit [11:0] address, bit [31:0] wdata, bit [2:0] size, bit error, bit [31:0] rdata,
-                            bit check_data = 1);
-    bit [31:0] value;
-    bit response;
-    ahb_access(write, address, wdata, value, response, size);
-    if (response != error)
-      fail($sformatf("AHB %s of %03x size %0d: response %0d, expected %0d", write ? "write" : "read", address, size, response, error));
-    if (!write && !error && check_data && value != rdata)
-      fail($sformatf("AHB read of %03x gave %08x, expected %08x", address, value, rdata));
-  endtask
-
-  task automatic ahb_pipelined();
-    ahb_item items[$];
-    bit [11:0] addresses[8] = '{12'h000, 12'h004, 12'h0fc, 12'h040, 12'h000, 12'h1f8, 12'h004, 12'h2f8};
-    for (int i = 0; i < 8; i++) begin
-      ahb_item item = new();
-      item.address = addresses[i];
-      item.trans = i == 0 ? 2'd2 : 2'd3;
-      items.push_back(item);
-      if (i == 3) begin
-        ahb_item other = new();
-        other.select = 0;
-        other.address = 12'h123;
-        items.push_back(other);
-        other = new();
-        other.trans = 2'd1;
-        items.push_back(other);
-        other = new();
-        other.trans = 2'd0;
-        items.push_back(other);
-      end
-    end
-    foreach (items[i])
-      ahb_q.push_back(items[i]);
-    foreach (items[i])
-      while (!items[i].done)
-        @(posedge clk_fabric);
-    foreach (items[i])
-      if (items[i].select && items[i].trans[1]) begin
-        bit known;
-        bit [31:0] expected = scoreboard.register_value(items[i].address, known);
-        if (items[i].response || (known && items[i].rdata != expected))
-          fail($sformatf("pipelined AHB read of %03x gave %08x response %0d, expected %08x", items[i].address,
-                         items[i].rdata, items[i].response, expected));
-      end
-  endtask
-
-  task automatic test_regions();
-    bit [31:0] value;
-    aw_ready_pct = 90;
-    w_ready_pct = 90;
-    ar_ready_pct = 90;
-
-    // register file basics
-    ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
-    ahb_expect(0, 12'h004, 0, 2, 0, 32'h0);
-    ahb_expect(0, 12'h00c, 0, 2, 0, 32'h0);
-    ahb_expect(0, 12'h018, 0, 2, 0, 32'h0);
-    ahb_expect(0, 12'h300, 0, 2, 0, 32'h0);
-    ahb_expect(0, 12'hffc, 0, 2, 0, 32'h0);
-    ahb_expect(1, 12'h0f0, 32'hffff_ffff, 2, 0, 0);
-    ahb_expect(0, 12'h0f0, 0, 2, 0, 32'h0);
-    ahb_expect(0, 12'h000, 0, 0, 1, 0);
-    ahb_expect(0, 12'h000, 0, 1, 1, 0);
-    ahb_expect(1, 12'h108, 32'hff, 3, 1, 0);
-    ahb_expect(1, 12'h020, 32'h0, 1, 1, 0);
-    ahb_expect(0, 12'h040, 0, 0, 1, 0);
-    check_tables();
-    ahb_random_idle = 1;
-    ahb_pipelined();
-    ahb_random_idle = 0;
-
-    // writes to read-only registers are ignored
-    ahb_expect(1, 12'h000, 32'h0, 2, 0, 0);
-    ahb_expect(1, 12'h004, 32'h1, 2, 0, 0);
-    ahb_expect(1, 12'h2f0, 32'hffff_ffc0, 2, 0, 0);
-    ahb_expect(1, 12'h2f8, 32'h0, 2, 0, 0);
-    ahb_expect(1, 12'h208, 32'h7, 2, 0, 0);
-    ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
-    check_tables();
-
-    // field masks of the shadow and INJECT
-    set_region(3, 32'hffff_ffff, 32'hffff_ffff, 8'hff);
-    ahb_write(12'h108 + 48, 32'hffff_ffff);
-    check_tables();
-    ahb_write(12'h010, 32'h7fff_ffff);
-    ahb_check(12'h010);
-    ahb_write(12'h010, 32'h0);
-    ahb_check(12'h010);
-    set_region(3, 0, 0, 0);
-
-    // IDs of device regions are kept out of the normal choice
-    set_region(0, 32'h4000_0000, 32'h4000_03c0, {4'd0, 4'b1111});
-    set_region(1, 32'h4001_0000, 32'h4001_03c0, {4'd1, 4'b1111});
-    apply_table();
-    r_latency_min = 40;
-    r_latency_max = 40;
-    ar_log_id.delete();
-    load(0, 2, 0, data_area(0) + 32'h40);
-    load(0, 2, 0, data_area(0) + 32'h80);
-    load(0, 2, 0, device_area(0, 1));
-    quiesce("device IDs kept out");
-    if (ar_log_id.size() == 3 && (ar_log_id[0] != 2 || ar_log_id[1] != 3 || ar_log_id[2] != 1))
-      fail($sformatf("IDs %0d %0d %0d with devices on 0 and 1, expected 2 3 1", ar_log_id[0], ar_log_id[1], ar_log_id[2]));
-    r_latency_min = 3;
-    r_latency_max = 12;
-
-    // fifteen device regions leave one normal ID
-    for (int i = 0; i < 15; i++)
-      set_region(i, 32'h4800_0000 + 32'h1000 * i, 32'h4800_0fc0 + 32'h1000 * i, {4'(14 - i), 4'b1111});
-    apply_table();
-    check_tables();
-    for (int i = 0; i < 24; i++) begin
-      load(2'(i % 4), 2, 0, data_area(2'(i % 4)) + 32'h40 * i);
-      store(2'(i % 4), 2, data_area(2'(i % 4)) + 32'h800 + 32'h40 * i, {$urandom, $urandom});
-      if (i % 3 == 0)
-        store(2'(i % 4), 2, 32'h4800_0000 + 32'h1000 * (i % 15) + 32'h100 * (i % 4), {$urandom, $urandom});
-      else if (i % 3 == 1)
-        load(2'(i % 4), 2, 0, 32'h4800_0000 + 32'h1000 * (i % 15) + 32'h100 * (i % 4) + 4);
-    end
-    quiesce("one normal ID");
-    for (int i = 0; i < 15; i++)
-      set_region(i, 0, 0, 0);
-
-    // access faults, lowest index wins, pieces checked on their own
-    program_regions();
-    set_region(7, data_area(0) + 32'h200, data_area(0) + 32'h200, {4'd3, 4'b1111});
-    set_region(8, data_area(0) + 32'h1c0, data_area(0) + 32'h240, 8'b0000_0111);
-    set_region(9, stack_area(0) + 32'h840, stack_area(0) + 32'h87c, 8'b0000_0011);
-    apply_table();
-    check_tables();
-    for (int t = 0; t < 4; t++) begin
-      load(2'(t), 2, 0, UNMAPPED + 32'h10);
-      store(2'(t), 2, UNMAPPED + 32'h10, 1);
-      load(2'(t), 2, 0, UNMAPPED + 32'h1010);
-      store(2'(t), 2, UNMAPPED + 32'h1010, 1);
-      store(2'(t), 2, READ_ONLY + 32'h40 * t, 1);
-      load(2'(t), 2, 1, READ_ONLY + 32'h40 * t);
-      store(2'(t), 0, WRITE_ONLY + 32'h40 * t + 1, 2);
-      load(2'(t), 0, 1, WRITE_ONLY + 32'h40 * t + 1);
-      load(2'(t), 2, 0, data_area(2'(t)) + 2);
-      load(2'(t), 1, 0, data_area(2'(t)) + 3);
-      load(2'(t), 3, 0, data_area(2'(t)) + 8);
-      store(2'(t), 2, data_area(2'(t)) + 6, 3);
-      store(2'(t), 3, data_area(2'(t)) + 8, 4);
-      store(2'(t), 1, data_area(2'(t)) + 9, 5);
-      pop(2'(t), UNMAPPED + 32'h100, 4'd15);
-      pop(2'(t), WRITE_ONLY + 32'h100 + 32'h40 * t, 4'd9);
-      push_frame(2'(t), READ_ONLY + 32'h200 + 32'h40 * t, 6);
-      load(2'(t), 2, 0, UNMAPPED + 32'h1020);
-    end
-    quiesce("access faults");
-    for (int t = 0; t < 4; t++) begin
-      store(0, 2, data_area(0) + 32'h200 + 4 * t, {$urandom, $urandom});
-      load(0, 2, 0, data_area(0) + 32'h200 + 4 * t);
-      load(0, 2, 0, data_area(0) + 32'h1c0 + 4 * t);
-    end
-    push_frame(0, stack_area(0) + 32'h848, 8);
-    push_frame(0, stack_area(0) + 32'h884, 13);
-    pop(0, stack_area(0) + 32'h848, 4'd11);
-    pop(0, stack_area(0) + 32'h884, 4'd15);
-    quiesce("pieces of thread 0");
-    push_frame(1, stack_area(0) + 32'h884, 13, 1, 1);
-    pop(1, stack_area(0) + 32'h884, 4'd15);
-    quiesce("lowest index and pieces");
-
-    // bus errors on R and B
-    for (int t = 0; t < 4; t++) begin
-      load(2'(t), 2, 0, READ_ERRORS + 32'h100 * t + 8);
-      load(2'(t), 2, 0, READ_ERRORS + 32'h100 * t + 32'h48);
-      load(2'(t), 0, 0, READ_ERRORS + 32'h100 * t + 32'h43);
-      pop(2'(t), READ_ERRORS + 32'h100 * t + 32'h80, 4'd15);
-      store(2'(t), 2, WRITE_ERRORS + 32'h100 * t, 1);
-      store(2'(t), 2, WRITE_ERRORS + 32'h100 * t + 32'h40, 1);
-      push_frame(2'(t), WRITE_ERRORS + 32'h100 * t + 32'h98, 9);
-      store(2'(t), 2, WRITE_ERRORS + 32'h800 + 32'h100 * t, 1);
-    end
-    quiesce("bus errors");
-    ahb_check(12'h040);
-    ahb_write(12'h040, 0);
-    ahb_check(12'h040);
-
-    // a device region changes ID while its store is buffered
-    b_latency_min = 80;
-    b_latency_max = 80;
-    store(0, 2, device_area(0, 0) + 32'h20, {$urandom, $urandom});
-    wait_cycles(10);
-    ahb_write(12'h108, {4'd7, 4'b1111});
-    fork
-      ahb_write(12'h008, 32'h1);
-      begin
-        wait_cycles(2);
-        load(0, 2, 0, device_area(0, 0) + 32'h20);
-        load(1, 2, 0, device_area(1, 0) + 32'h20);
-      end
-    join
-    wait_apply_done();
-    b_latency_min = 2;
-    b_latency_max = 6;
-    store(2, 2, device_area(2, 0), {$urandom, $urandom});
-    load(2, 2, 0, device_area(2, 0));
-    quiesce("device ID change");
-    check_tables();
-
-    // applies under traffic
-    weight_device = 10;
-    weight_fence = 0;
-    fork
-      random_traffic(300);
-      for (int i = 0; i < 4; i++) begin
-        wait_cycles($urandom_range(60, 10));
-        ahb_write(12'h118, {4'(i % 2 ? 14 : 10), 4'b1111});
-        ahb_write(12'h008, 32'h1);
-        wait_apply_done();
-      end
-    join
-    quiesce("applies under traffic");
-    check_tables();
-
-    // apply while a push is open: remaining beats, another thread, another thread's push
-    push_beat(0, 3, stack_area(0) + 32'h400, {$urandom, $urandom}, 0);
-    push_beat(0, 3, stack_area(0) + 32'h408, {$urandom, $urandom}, 0);
-    wait_cycles(5);
-    fork
-      begin
-        ahb_write(12'h008, 32'h1);
-        wait_apply_done();
-      end
-      begin
-        wait_cycles(30);
-        push_beat(0, 3, stack_area(0) + 32'h410, {$urandom, $urandom}, 0);
-        push_beat(0, 2, stack_area(0) + 32'h418, {$urandom, $urandom}, 1);
-      end
-    join
-    quiesce("apply with an open push");
-    push_beat(1, 2, stack_area(1) + 32'h43c, {$urandom, $urandom}, 0);
-    wait_cycles(5);
-    fork
-      begin
-        ahb_write(12'h008, 32'h1);
-        wait_apply_done();
-      end
-      begin
-        wait_cycles(30);
-        load(2, 2, 0, data_area(2) + 32'h10);
-        push_beat(1, 3, stack_area(1) + 32'h440, {$urandom, $urandom}, 1);
-      end
-    join
-    quiesce("apply with an open push and another thread");
-    push_beat(2, 2, stack_area(2) + 32'h404, {$urandom, $urandom}, 0);
-    push_beat(3, 2, stack_area(3) + 32'h404, {$urandom, $urandom}, 0);
-    push_beat(2, 3, stack_area(2) + 32'h408, {$urandom, $urandom}, 1);
-    push_beat(3, 3, stack_area(3) + 32'h408, {$urandom, $urandom}, 1);
-    pop(2, stack_area(2) + 32'h410, 4'd6);
-    pop(3, stack_area(3) + 32'h410, 4'd6);
-    push_beat(2, 3, stack_area(2) + 32'h480, {$urandom, $urandom}, 0);
-    push_beat(2, 3, stack_area(2) + 32'h48c, {$urandom, $urandom}, 0);
-    push_beat(2, 2, stack_area(2) + 32'h488, {$urandom, $urandom}, 0);
-    push_beat(2, 2, stack_area(2) + 32'h48e, {$urandom, $urandom}, 1);
-    push_beat(3, 2, stack_area(3) + 32'h482, {$urandom, $urandom}, 0);
-    push_beat(3, 3, stack_area(3) + 32'h488, {$urandom, $urandom}, 1);
-    pop(2, stack_area(2) + 32'h490, 4'd7);
-    pop(3, stack_area(3) + 32'h490, 4'd7);
-    quiesce("interleaved push beats");
-
-    // the core programs the table through its own stores
-    b_latency_min = 2;
-    b_latency_max = 2;
-    store(2, 2, 32'h4f00_0118, {32'h0, 24'h0, 4'd11, 4'b1111});
-    store(2, 2, 32'h4f00_0008, 64'h1);
-    store(3, 2, data_area(3) + 32'h20, {$urandom, $urandom});
-    wait_offered();
-    wait_cycles(40);
-    wait_apply_done();
-    quiesce("apply by the core");
-    check_tables();
-
-    // two shadow writes then an apply
-    ahb_write(12'h1e0, data_area(1) + 32'h40);
-    ahb_write(12'h1e8, {4'd6, 4'b1111});
-    ahb_write(12'h1e4, data_area(1) + 32'h40);
-    apply_table();
-    store(1, 2, data_area(1) + 32'h40, {$urandom, $urandom});
-    load(1, 2, 0, data_area(1) + 32'h44);
-    quiesce("two shadow writes");
-    check_tables();
-    check_counters();
-    memory_check("regions");
-  endtask
-
-  // ECC
-  task automatic inject(int array, int first, int second = -1);
-    bit [31:0] value = {1'b1, 13'b0, 2'(array), second >= 0, 7'(second < 0 ? 0 : second), 1'b1, 7'(first)};
-    ahb_write(12'h010, value);
-  endtask
-
-  task automatic ecc_case(int array, int first, int second, int index);
-    bit [1:0] thread = 2'(index % 4);
-    bit [31:0] address = data_area(thread) + 32'h40 * (index % 16) + 8 * (index % 8) + 4 * ((index / 8) % 2);
-    inject(array, first, second);
-    if (array == ARRAY_ROB) begin
-      load(thread, 2, 0, address);
-    end else begin
-      store(thread, 2, address, {$urandom, $urandom});
-      if (array == ARRAY_FWD)
-        load(thread, 2, 0, address);
-    end
-    quiesce("ecc case");
-    check_counters();
-  endtask
-
-  task automatic test_ecc();
-    int sb_bits[10] = '{0, 5, 31, 32, 50, 63, 64, 70, 71, 79};
-    int rob_bits[9] = '{0, 17, 40, 63, 64, 80, 87, 88, 95};
-    int index = 0;
-    b_latency_min = 30;
-    b_latency_max = 30;
-    foreach (sb_bits[i]) begin
-      ecc_case(ARRAY_FWD, sb_bits[i], -1, index++);
-      ecc_case(ARRAY_DRN, sb_bits[i], -1, index++);
-    end
-    foreach (rob_bits[i])
-      ecc_case(ARRAY_ROB, rob_bits[i], -1, index++);
-    for (int i = 0; i < 4; i++) begin
-      ecc_case(ARRAY_FWD, sb_bits[i], sb_bits[9 - i], index++);
-      ecc_case(ARRAY_DRN, sb_bits[9 - i], sb_bits[i], index++);
-      ecc_case(ARRAY_ROB, rob_bits[i], rob_bits[8 - i], index++);
-    end
-
-    // clear by writing
-    for (int i = 0; i < 8; i++)
-      ahb_write(status_registers[i], 32'hffff_ffff);
-    check_counters();
-
-    // array 3 stays armed and flips nothing
-    inject(3, 4, 9);
-    store(2, 2, data_area(2) + 32'h7f0, {$urandom, $urandom});
-    load(2, 2, 0, data_area(2) + 32'h7f0);
-    load(2, 2, 0, data_area(2) + 32'h7f8);
-    quiesce("array 3");
-    check_counters();
-    ahb_write(12'h010, 0);
-
-    // a pop beat through a corrupted ROB slot, a push beat through a corrupted drain row
-    inject(ARRAY_ROB, 3, 90);
-    pop(1, stack_area(1) + 32'h100, 4'd8);
-    quiesce("pop through a bad slot");
-    inject(ARRAY_DRN, 12);
-    push_frame(2, stack_area(2) + 32'h120, 6);
-    quiesce("push through a corrected row");
-    inject(ARRAY_DRN, 1, 2);
-    push_frame(3, stack_area(3) + 32'h120, 6);
-    quiesce("push through a bad row");
-    check_counters();
-
-    // A bus error of thread 0 and a drain error of thread 1, swept over their distance. The B is held
-    // long enough for the injection to be armed between the two stores.
-    b_latency_min = 90;
-    b_latency_max = 90;
-    for (int k = 0; k < 10; k++) begin
-      int before0 = scoreboard.reports_thread[0];
-      int before1 = scoreboard.reports_thread[1];
-      longint target;
-      aw_log_cycle.delete();
-      store(0, 2, WRITE_ERRORS + 32'h40 * k, {$urandom, $urandom});
-      wait_offered();
-      while (aw_log_cycle.size() == 0)
-        @(posedge clk_core);
-      inject(ARRAY_DRN, 7, 40);
-      target = aw_log_cycle[0] + 90 - 9 + k;
-      if (edges >= target)
-        fail("two store errors: the injection took too long to arm");
-      while (edges < target)
-        @(posedge clk_core);
-      store(1, 2, data_area(1) + 32'h700 + 8 * k, {$urandom, $urandom});
-      quiesce("two store errors");
-      expect_value($sformatf("reports of thread 0, distance %0d", k), scoreboard.reports_thread[0] - before0, 1);
-      expect_value($sformatf("reports of thread 1, distance %0d", k), scoreboard.reports_thread[1] - before1, 1);
-    end
-    check_counters();
-    memory_check("ecc");
-  endtask
-
-  // PUSH AND POP
-  task automatic test_pushpop();
-    program_regions();
-    reorder = 1;
-    aw_ready_pct = 85;
-    w_ready_pct = 85;
-    ar_ready_pct = 85;
-    b_latency_min = 2;
-    b_latency_max = 12;
-    r_latency_min = 2;
-    r_latency_max = 12;
-    for (int size = 0; size < 2; size++)
-      for (int offset = 0; offset < 16; offset++) begin
-        bit [1:0] thread = 2'(offset % 4);
-        int count = size == 0 ? 5 : 13;
-        bit [31:0] top = stack_area(thread) + 32'h1000 + 32'h80 * offset + 4 * offset;
-        push_frame(thread, top, count, 1'(offset >> 1), 1'(offset >> 2), size);
-        pop(thread, top, rlist_of(count));
-        fence(thread);
-        pop(thread, top, rlist_of(count));
-        if (offset % 4 == 3)
-          quiesce("push and pop");
-      end
-    for (int rlist = 4; rlist < 16; rlist++)
-      for (int t = 0; t < 4; t++)
-        pop(2'(t), stack_area(2'(t)) + 32'h1000 + 4 * $urandom_range(300, 20), 4'(rlist));
-    quiesce("every register list");
-
-    // an open push, then another thread's device write and read
-    push_beat(0, 2, stack_area(0) + 32'h600 - 12, {$urandom, $urandom}, 0);
-    store(1, 2, device_area(1, 0), {$urandom, $urandom});
-    load(1, 2, 0, device_area(1, 0));
-    push_beat(0, 2, stack_area(0) + 32'h600 - 8, {$urandom, $urandom}, 0, 3);
-    push_beat(0, 2, stack_area(0) + 32'h600 - 4, {$urandom, $urandom}, 1, 3);
-    pop(0, stack_area(0) + 32'h600, 4'd6);
-    quiesce("open push and a device access");
-
-    // bubbles inside pushes, single registers, descending beats
-    for (int t = 0; t < 4; t++) begin
-      push_frame(2'(t), stack_area(2'(t)) + 32'h700, 1, 1, 0, 3);
-      push_frame(2'(t), stack_area(2'(t)) + 32'h73c, 13, 0, 1, 3);
-      pop(2'(t), stack_area(2'(t)) + 32'h700, 4'd4);
-      pop(2'(t), stack_area(2'(t)) + 32'h73c, 4'd15);
-    end
-    quiesce("bubbles");
-    bus_random();
-    weight_push = 25;
-    weight_pop = 25;
-    random_traffic(900);
-    quiesce("push and pop traffic");
-    check_counters();
-    memory_check("pushpop");
-  endtask
-
-  // RESETS
-  // A read that a fabric reset may cut short.
-  task automatic ahb_probe(bit [11:0] address);
-    bit [31:0] value, expected;
-    bit response, known;
-    ahb_access(0, address, 0, value, response);
-    expected = scoreboard.register_value(address, known);
-    if (!response && known && value != expected && address != 12'h040)
-      fail($sformatf("AHB read of %03x gave %08x, expected %08x", address, value, expected));
-  endtask
-
-  task automatic check_status(bit expected);
-    bit [31:0] value;
-    bit response;
-    ahb_access(0, 12'h004, 0, value, response);
-    if (response || value != {31'b0, expected})
-      fail($sformatf("STATUS reads %08x response %0d, expected %0d", value, response, expected));
-  endtask
-
-  // A store and a load offered so that the first cycle of req_ready takes them.
-  task automatic first_cycle_after_core_reset();
-    @(posedge rst_core_n);
-    store(1, 2, data_area(1) + 32'h3f0, {$urandom, $urandom});
-    load(1, 2, 0, data_area(1) + 32'h3f0);
-    load(2, 2, 0, data_area(2) + 32'h3f0);
-  endtask
-
-  task automatic core_reset_in_traffic(realtime length_ns);
-    fork
-      random_traffic(120);
-      begin
-        wait_cycles($urandom_range(250, 40));
-        fork
-          first_cycle_after_core_reset();
-          reset_core(length_ns);
-          if (length_ns >= 600.0) begin
-            @(negedge rst_core_n);
-            $display("core reset at %0t", $realtime);
-            fabric_wait(4);
-            check_status(1);
-            ahb_expect(0, 12'h020, 0, 2, 1, 0);
-            ahb_expect(1, 12'h100, 32'h40, 2, 1, 0);
-            ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
-            if (rst_core_n)
-              fail($sformatf("bench: the core reset ended before its AHB checks (%0t)", $realtime));
-          end
-        join
-      end
-    join
-    quiesce("after a core reset");
-    check_status(0);
-    check_tables();
-  endtask
-
-  // Core-side registers answer OKAY once the fabric side has seen the end of the core reset.
-  task automatic core_reset_release_access();
-    bit [31:0] value;
-    bit response;
-    reset_core(300.0);
-    fabric_wait(7);
-    ahb_access(0, 12'h020, 0, value, response);
-    if (response)
-      fail("CORR_FWD read 7 fabric cycles after the core reset ended with ERROR");
-    check_status(0);
-    wait_cycles(10);
-  endtask
-
-  task automatic fabric_wait(int count);
-    repeat (count) @(posedge clk_fabric);
-  endtask
-
-  // A core reset during an AHB write must not bring the write back afterwards.
-  task automatic core_reset_in_crossing(int offset, realtime length_ns);
-    bit [31:0] value, rdata;
-    bit response;
-    bit [31:0] written = 32'h1234_5640 + (offset << 8);
-    fork
-      ahb_access(1, 12'h190, written, rdata, response);
-      begin
-        wait_cycles(offset);
-        #($urandom_range(3000, 100) / 1000.0);
-        rst_core_n = 1'b0;
-        #(length_ns);
-        rst_core_n = 1'b1;
-      end
-    join
-    wait_ready();
-    wait_cycles(30);
-    ahb_read(12'h190, value);
-    if (value != 0)
-      fail($sformatf("core reset %0d cycles into an AHB write: REGION_BASE(9) is %08x, not its reset value", offset, value));
-    scoreboard.shadow.write(9, 0, 0);
-    wait_cycles(20);
-    ahb_check(12'h190);
-  endtask
-
-  task automatic test_reset_core();
-    program_regions();
-    bus_random();
-    core_reset_in_traffic(160.0);
-    program_regions();
-    core_reset_in_traffic(230.0);
-    program_regions();
-    core_reset_in_traffic(700.0);
-    bus_default();
-    core_reset_release_access();
-    for (int offset = 0; offset < 30; offset++)
-      core_reset_in_crossing(offset, 160.0);
-    program_regions();
-    bus_random();
-    random_traffic(200);
-    quiesce("core reset run");
-    check_counters();
-    memory_check("reset_core");
-  endtask
-
-  // A fabric reset during an AHB write leaves the old or the new value, never a mix, and it stays.
-  task automatic fabric_reset_in_crossing(int offset, realtime length_ns);
-    bit [31:0] old_value = 32'h5a5a_5a40 ^ (offset << 12);
-    bit [31:0] new_value = ~old_value & 32'hffff_ffc0;
-    bit [31:0] value, other, rdata;
-    bit response;
-    ahb_write(12'h194, old_value);
-    ahb_write(12'h198, 32'h0000_0030);
-    fork
-      ahb_access(1, 12'h194, new_value, rdata, response);
-      begin
-        wait_cycles(offset);
-        #($urandom_range(3000, 100) / 1000.0);
-        rst_fabric_n = 1'b0;
-        #(length_ns);
-        rst_fabric_n = 1'b1;
-      end
-    join
-    ahb_read(12'h004, value);
-    ahb_read(12'h194, value);
-    if (value != old_value && value != new_value)
-      fail($sformatf("fabric reset %0d cycles into an AHB write: REGION_LIMIT(9) is %08x, neither %08x nor %08x",
-                     offset, value, old_value, new_value));
-    ahb_read(12'h198, other);
-    if (other != 32'h30)
-      fail($sformatf("fabric reset %0d cycles into an AHB write: REGION_CFG(9) became %08x", offset, other));
-    scoreboard.shadow.write(9, 1, value);
-    wait_cycles(40);
-    ahb_check(12'h194);
-    ahb_check(12'h190);
-  endtask
-
-  task automatic test_reset_fabric();
-    program_regions();
-    bus_random();
-    weight_fence = 0;
-    fork
-      random_traffic(900);
-      begin
-        for (int offset = 0; offset < 28; offset++)
-          fabric_reset_in_crossing(offset, 160.0);
-        for (int i = 0; i < 3; i++) begin
-          fork
-            foreach (status_registers[r])
-              ahb_probe(status_registers[r]);
-            begin
-              fabric_wait($urandom_range(12, 1));
-              reset_fabric(160.0 + 40.0 * i);
-            end
-          join
-          ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
-          ahb_check(12'h200);
-          check_status(0);
-        end
-        traffic_stop = 1;
-      end
-    join
-    traffic_stop = 0;
-    quiesce("fabric reset run");
-    check_tables();
-    check_counters();
-    memory_check("reset_fabric");
-  endtask
-
-  task automatic both_resets(realtime core_ns, realtime fabric_ns, realtime skew_ns);
-    fork
-      begin
-        @(posedge clk_core);
-        #1.1;
-        rst_core_n = 1'b0;
-        #(core_ns);
-        rst_core_n = 1'b1;
-      end
-      begin
-        #(skew_ns);
-        rst_fabric_n = 1'b0;
-        #(fabric_ns);
-        rst_fabric_n = 1'b1;
-      end
-      first_cycle_after_core_reset();
-      begin
-        @(negedge rst_fabric_n);
-        @(posedge rst_fabric_n);
-        ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
-      end
-    join
-    quiesce("after both resets");
-    check_status(0);
-    check_tables();
-    check_counters();
-  endtask
-
-  task automatic test_reset_both();
-    bus_random();
-
-    // minimum length, each alone and both
-    program_regions();
-    fork
-      random_traffic(100);
-      begin
-        wait_cycles(60);
-        fork
-          reset_core(160.0);
-          first_cycle_after_core_reset();
-        join
-      end
-    join
-    quiesce("minimum core reset");
-    check_tables();
-    program_regions();
-    fork
-      random_traffic(100);
-      begin
-        wait_cycles(60);
-        reset_fabric(160.0);
-        ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
-        ahb_check(12'h100);
-      end
-    join
-    quiesce("minimum fabric reset");
-    both_resets(160.0, 160.0, 0.0);
-    both_resets(160.0, 160.0, 55.0);
-    both_resets(300.0, 160.0, 90.0);
-
-    // random points of random traffic, apply and AHB accesses in flight
-    for (int i = 0; i < 3; i++) begin
-      program_regions();
+      // store window
       fork
-        random_traffic(150);
         begin
-          wait_cycles($urandom_range(200, 20));
-          fork
-            begin
-              bit [31:0] rdata;
-              bit response;
-              ahb_access(1, 12'h128, {4'd8, 4'b1111}, rdata, response);
-              ahb_access(1, 12'h008, 32'h1, rdata, response);
+          for (int i = 0; i < 1000; i++) begin
+            keep_offering(4);
+            store(2'(i % 4), 2'd2, data_area(2'(i % 4)) + 32'h400 + 4 * ((i / 4) % 256), {$urandom, $urandom});
+          end
+        end
+        begin
+          longint start = accepted_stores;
+          while (accepted_stores < start + 150)
+            @(posedge clk_core);
+          window_accepts = 0;
+          offered_cycles = 0;
+          count_window = 1;
+          repeat (window) begin
+            @(negedge clk_core);
+            offered_cycles += req_valid;
+          end
+          @(posedge clk_core);
+          count_window = 0;
+          store_rate = 100.0 * window_accepts / window;
+          if (offered_cycles != window)
+            fail($sformatf("store window: a store was offered in only %0d of %0d cycles", offered_cycles, window));
+        end
+      join
+      quiesce("workload stores");
+
+      // read window
+      fork
+        begin
+          for (int i = 0; i < 1100; i++) begin
+            bit [1:0] thread = 2'(i % 4);
+            keep_offering(4);
+            if (i % 16 == 15)
+              pop(thread, stack_area(thread) + 32'h200 + 4 * $urandom_range(63, 0), 4'($urandom_range(5, 4)));
+            else
+              load(thread, 2'd2, 1'b0, data_area(thread) + 4 * $urandom_range(255, 0));
+          end
+        end
+        begin
+          longint start = accepted_ops;
+          while (accepted_ops < start + 200)
+            @(posedge clk_core);
+          window_beats = 0;
+          offered_cycles = 0;
+          most_reads = 0;
+          count_window = 1;
+          repeat (window) begin
+            @(negedge clk_core);
+            offered_cycles += req_valid;
+            if (bus_reads > most_reads)
+              most_reads = bus_reads;
+          end
+          @(posedge clk_core);
+          count_window = 0;
+          read_rate = 100.0 * window_beats / window;
+          if (offered_cycles != window)
+            fail($sformatf("read window: an operation was offered in only %0d of %0d cycles", offered_cycles, window));
+        end
+      join
+      quiesce("workload reads");
+      $display("read window: at most %0d reads outstanding on the bus", most_reads);
+      check_counters();
+      memory_check("workload");
+      $display("FIGURE store_rate_pct %0.1f", store_rate);
+      $display("FIGURE read_beat_rate_pct %0.1f", read_rate);
+    endtask
+
+    // LATENCY AND ID CHOICE
+    task test_latency();
+      int ids[$];
+      scoreboard.measure_latency = 1;
+      b_latency_min = 4;
+      b_latency_max = 4;
+      for (int t = 0; t < 4; t++)
+        for (int size = 0; size < 3; size++) begin
+          bit [31:0] address = data_area(2'(t)) + 32'h40 * (size + 1) + (size == 0 ? 3 : size == 1 ? 2 : 4);
+          longint store_cycle;
+          aw_log_cycle.delete();
+          store(2'(t), 2'(size), address, {$urandom, $urandom});
+          load(2'(t), 2'(size), 1'(t), address);
+          quiesce("forwarded load");
+          expect_value($sformatf("t%0d size %0d forwarded load cycles", t, size), scoreboard.last_fwd_latency, 5);
+          store_cycle = scoreboard.last_store_cycle;
+          if (aw_log_cycle.size() == 1)
+            expect_value("single store: acceptance to AW and W transfer", aw_log_cycle[0] - store_cycle, 5);
+          else
+            fail("single store: no AW seen");
+          load(2'(t), 2'(size), 1'(t + 1), address + 32'h400);
+          quiesce("read beat");
+          expect_value($sformatf("t%0d size %0d read beat cycles", t, size), scoreboard.last_read_latency, 6);
+        end
+      scoreboard.measure_latency = 0;
+
+      // reads: lowest idle ID, same block same ID, then the least busy
+      r_latency_min = 90;
+      r_latency_max = 90;
+      ar_log_id.delete();
+      load(0, 2, 0, data_area(0) + 32'h1000);
+      load(0, 2, 0, data_area(0) + 32'h1040);
+      load(0, 2, 0, data_area(0) + 32'h1004);
+      for (int i = 0; i < 14; i++)
+        load(0, 2, 0, data_area(0) + 32'h1080 + 32'h40 * i);
+      load(0, 2, 0, data_area(0) + 32'h2000);
+      load(0, 2, 0, data_area(0) + 32'h2040);
+      load(1, 2, 0, data_area(0) + 32'h1000);
+      ids = '{0, 1, 0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 1, 2, 3};
+      quiesce("read IDs");
+      if (ar_log_id.size() != ids.size())
+        fail($sformatf("read IDs: %0d ARs, expected %0d", ar_log_id.size(), ids.size()));
+      else
+        foreach (ids[i])
+          if (ar_log_id[i] != ids[i])
+            fail($sformatf("read %0d to %08x took ID %0d, expected %0d", i, ar_log_address[i], ar_log_id[i], ids[i]));
+      r_latency_min = 3;
+      r_latency_max = 3;
+
+      // writes
+      b_latency_min = 60;
+      b_latency_max = 60;
+      aw_log_id.delete();
+      store(1, 2, data_area(1) + 32'h1000, 1);
+      store(1, 2, data_area(1) + 32'h1040, 2);
+      store(1, 2, data_area(1) + 32'h1008, 3);
+      store(2, 2, data_area(2) + 32'h1000, 4);
+      store(1, 1, data_area(1) + 32'h1082, 5);
+      ids = '{0, 1, 0, 2, 3};
+      quiesce("write IDs");
+      foreach (ids[i])
+        if (i < aw_log_id.size() && aw_log_id[i] != ids[i])
+          fail($sformatf("write %0d to %08x took ID %0d, expected %0d", i, aw_log_address[i], aw_log_id[i], ids[i]));
+      b_latency_min = 4;
+      b_latency_max = 4;
+      check_counters();
+      memory_check("latency");
+      $display("FIGURE fwd_load_cycles %0d", scoreboard.max_fwd_latency);
+      $display("FIGURE read_beat_cycles %0d", scoreboard.max_read_latency);
+    endtask
+
+    // FORWARDING
+    task test_forward();
+      int pairs = 0;
+      int reads_before, forwarded_before, expected_forwards = 0;
+      bit [1:0] sizes[14] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2};
+      int offsets[14] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 2, 4, 6, 0, 4};
+      set_region(0, 32'h4000_0000, 32'h4000_03c0, {4'd9, 4'b1111});
+      apply_table();
+      b_latency_min = 14;
+      b_latency_max = 14;
+      reads_before = scoreboard.read_count;
+      forwarded_before = scoreboard.forwarded_loads;
+
+      // every store size and offset against every load size and offset of one doubleword
+      for (int s = 0; s < 14; s++)
+        for (int l = 0; l < 14; l++) begin
+          bit [1:0] thread = 2'(pairs % 4);
+          bit [31:0] base = data_area(thread) + 32'h40 * (pairs % 16) + 8 * ((pairs / 16) % 8);
+          bit covered = offsets[l] >= offsets[s] && offsets[l] + (1 << sizes[l]) <= offsets[s] + (1 << sizes[s]);
+          store(thread, sizes[s], base + offsets[s], {$urandom, $urandom});
+          load(thread, sizes[l], 1'($urandom), base + offsets[l]);
+          expected_forwards += covered;
+          pairs++;
+          if (pairs % 32 == 0)
+            quiesce("forwarding pairs");
+        end
+      quiesce("forwarding pairs");
+      expect_value("loads forwarded", scoreboard.forwarded_loads - forwarded_before, expected_forwards);
+      expect_value("reads on the bus", scoreboard.read_count - reads_before, pairs - expected_forwards);
+
+      // youngest match decides
+      store(0, 2, data_area(0) + 32'h800, {$urandom, $urandom});
+      store(0, 0, data_area(0) + 32'h801, {$urandom, $urandom});
+      load(0, 2, 0, data_area(0) + 32'h800);
+      store(0, 0, data_area(0) + 32'h845, {$urandom, $urandom});
+      store(0, 2, data_area(0) + 32'h844, {$urandom, $urandom});
+      load(0, 0, 1, data_area(0) + 32'h845);
+      store(0, 1, data_area(0) + 32'h882, {$urandom, $urandom});
+      store(0, 0, data_area(0) + 32'h885, {$urandom, $urandom});
+      load(0, 2, 0, data_area(0) + 32'h884);
+      load(0, 1, 1, data_area(0) + 32'h882);
+      quiesce("youngest match");
+
+      // push entries forward to loads, pops stall until the push is complete
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] top = stack_area(2'(t)) + 32'h200 + 4 * t;
+        push_frame(2'(t), top, 5, 1'(t), 1'(t >> 1));
+        load(2'(t), 2, 0, top - 8);
+        load(2'(t), 1, 1, top - 18);
+        pop(2'(t), top, rlist_of(5));
+      end
+      quiesce("push then pop");
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] top = stack_area(2'(t)) + 32'h300 + 4 * t;
+        push_frame(2'(t), top, 2);
+        for (int i = 0; i < 15; i++)
+          load(2'(t), 2, 0, data_area(2'(t)) + 32'h900 + 4 * i);
+        pop(2'(t), top + 32'h24, 4'd15);
+      end
+      quiesce("pop over part of a push");
+
+      // another thread's store never forwards
+      scoreboard.either_memory = 1;
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] address = data_area(2'(t)) + 32'h600;
+        reads_before = scoreboard.read_count;
+        store(2'(t), 2, address, {$urandom, $urandom});
+        load(2'((t + 1) % 4), 2, 0, address);
+        load(2'((t + 2) % 4), 0, 1, address + 1);
+        quiesce("other thread");
+        expect_value("other-thread loads on the bus", scoreboard.read_count - reads_before, 2);
+      end
+      scoreboard.either_memory = 0;
+
+      // device loads never forward
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] address = device_area(2'(t), 0) + 32'h10;
+        reads_before = scoreboard.read_count;
+        store(2'(t), 2, address, {$urandom, $urandom});
+        load(2'(t), 2, 0, address);
+        quiesce("device load");
+        expect_value("device load on the bus", scoreboard.read_count - reads_before, 1);
+      end
+      forward_pairs();
+      ring_rounds(0);
+      ring_rounds(SB_ENTRIES - 1);
+      check_counters();
+      memory_check("forward");
+    endtask
+
+    // Two forwarded loads in consecutive cycles for every pair of threads. Each goes straight to
+    // writeback when it is its thread's oldest, and waits behind an older bus load of its thread.
+    task forward_pairs();
+      int reads_before, forwarded_before;
+      b_latency_min = 30;
+      b_latency_max = 30;
+      r_latency_min = 3;
+      r_latency_max = 3;
+      for (int slow = 0; slow < 2; slow++)
+        for (int first = 0; first < 4; first++)
+          for (int second = 0; second < 4; second++) begin
+            bit [31:0] first_address = data_area(2'(first)) + 32'hc00 + 32'h40 * second;
+            bit [31:0] second_address = data_area(2'(second)) + 32'hd00 + 32'h40 * first + 4 * (first + second);
+            scoreboard.fwd_latency_exact = slow ? 0 : 5;
+            reads_before = scoreboard.read_count;
+            forwarded_before = scoreboard.forwarded_loads;
+            if (slow) begin
+              r_latency_min = 40;
+              r_latency_max = 40;
+              load(2'(second), 2, 0, data_area(2'(second)) + 32'he00 + 4 * first);
             end
-            begin
-              wait_cycles($urandom_range(30, 0));
-              both_resets(160.0 + $urandom_range(200, 0), 160.0 + $urandom_range(200, 0), $urandom_range(120, 0));
+            store(2'(first), 2, first_address, {$urandom, $urandom});
+            store(2'(second), 2, second_address, {$urandom, $urandom});
+            load(2'(first), 2, 1, first_address);
+            load(2'(second), 2, 0, second_address);
+            quiesce("back-to-back forwarded loads");
+            expect_value($sformatf("t%0d then t%0d: loads forwarded", first, second),
+                         scoreboard.forwarded_loads - forwarded_before, 2);
+            expect_value($sformatf("t%0d then t%0d: reads on the bus", first, second),
+                         scoreboard.read_count - reads_before, slow);
+          end
+      scoreboard.fwd_latency_exact = 0;
+      r_latency_min = 3;
+      r_latency_max = 3;
+    endtask
+
+    // YOUNGEST MATCH OVER THE WHOLE RING
+    // Every round fills all entries from the given head with twelve pairs of matching stores, one
+    // pair a thread and block. The pairs follow a round-robin schedule, so over the rounds every two
+    // entries match one load once. With head 0 the tail wraps to 0 and all matches sit above it,
+    // with the last entry as head the younger entries sit below the tail.
+    task ring_rounds(int head);
+      int padding;
+      b_latency_min = 70;
+      b_latency_max = 70;
+      quiesce("ring start");
+      padding = (head - scoreboard.sb_alloc % SB_ENTRIES + SB_ENTRIES) % SB_ENTRIES;
+      for (int i = 0; i < padding; i++)
+        store(3, 2, data_area(3) + 32'hf00 + 4 * i, {$urandom, $urandom});
+      quiesce("ring alignment");
+      for (int round = 0; round < SB_ENTRIES - 1; round++) begin
+        int pair_of[SB_ENTRIES];
+        bit first_seen[SB_ENTRIES / 2];
+        bit [31:0] address[SB_ENTRIES / 2];
+        int reads_before = scoreboard.read_count;
+        int forwarded_before = scoreboard.forwarded_loads;
+
+        // circle method: the last entry stays, the others turn
+        pair_of[SB_ENTRIES - 1] = 0;
+        pair_of[round] = 0;
+        for (int k = 1; k < SB_ENTRIES / 2; k++) begin
+          pair_of[(round + k) % (SB_ENTRIES - 1)] = k;
+          pair_of[(round - k + SB_ENTRIES - 1) % (SB_ENTRIES - 1)] = k;
+        end
+        for (int k = 0; k < SB_ENTRIES / 2; k++) begin
+          address[k] = data_area(2'(k % 4)) + 32'ha00 + 32'h40 * (k / 4) + 4 * (round % 16);
+          first_seen[k] = 0;
+        end
+
+        // the older store of odd rounds is a byte, so only the younger covers the load
+        for (int p = 0; p < SB_ENTRIES; p++) begin
+          int k = pair_of[(head + p) % SB_ENTRIES];
+          if (!first_seen[k] && round % 2 == 1)
+            store(2'(k % 4), 0, address[k] + round % 4, {$urandom, $urandom});
+          else
+            store(2'(k % 4), 2, address[k], {$urandom, $urandom});
+          first_seen[k] = 1;
+        end
+        for (int k = 0; k < SB_ENTRIES / 2; k++)
+          load(2'(k % 4), 2, 1'(k), address[k]);
+        quiesce("ring round");
+        expect_value($sformatf("ring from head %0d, round %0d: loads forwarded", head, round),
+                     scoreboard.forwarded_loads - forwarded_before, SB_ENTRIES / 2);
+        expect_value($sformatf("ring from head %0d, round %0d: reads on the bus", head, round),
+                     scoreboard.read_count - reads_before, 0);
+      end
+    endtask
+
+    // ORDERING
+    task test_ordering();
+      program_regions();
+      set_region(6, WRITE_ERRORS, WRITE_ERRORS + 32'hfc0, {4'd9, 4'b1111});
+      apply_table();
+      reorder = 1;
+      interleave = 1;
+      aw_ready_pct = 80;
+      w_ready_pct = 80;
+      ar_ready_pct = 80;
+      r_latency_min = 20;
+      r_latency_max = 60;
+      b_latency_min = 1;
+      b_latency_max = 4;
+
+      // load then store of one word: the write must wait for the read
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] address = data_area(2'(t)) + 32'h100;
+        load(2'(t), 2, 0, address);
+        store(2'(t), 2, address, {$urandom, $urandom});
+        load(2'(t), 2, 0, address + 32'h4);
+        store(2'(t), 0, address + 32'h5, {$urandom, $urandom});
+        store(2'(t), 2, address + 32'h40, {$urandom, $urandom});
+        store(2'(t), 2, address + 32'h40, {$urandom, $urandom});
+        load(2'(t), 2, 0, address + 32'h40);
+      end
+      quiesce("load then store");
+
+      // descriptor then doorbell
+      for (int t = 0; t < 4; t++) begin
+        store(2'(t), 2, data_area(2'(t)) + 32'h180, {$urandom, $urandom});
+        store(2'(t), 2, data_area(2'(t)) + 32'h1c4, {$urandom, $urandom});
+        store(2'(t), 2, device_area(2'(t), 0), {$urandom, $urandom});
+        load(2'(t), 2, 0, device_area(2'(t), 0) + 4);
+        store(2'(t), 2, device_area(2'(t), 1), {$urandom, $urandom});
+      end
+      quiesce("descriptor then doorbell");
+
+      // a forwarded load behind a slow bus load, every thread
+      r_latency_min = 70;
+      r_latency_max = 70;
+      for (int t = 0; t < 4; t++) begin
+        load(2'(t), 2, 0, data_area(2'(t)) + 32'h200);
+        store(2'(t), 2, data_area(2'(t)) + 32'h240, {$urandom, $urandom});
+        load(2'(t), 2, 0, data_area(2'(t)) + 32'h240);
+        load(2'(t), 1, 1, data_area(2'(t)) + 32'h242);
+      end
+      r_latency_min = 2;
+      r_latency_max = 4;
+      for (int t = 0; t < 4; t++)
+        load(2'(t), 2, 0, data_area(2'(t)) + 32'h280);
+      quiesce("forwarded load behind a bus load");
+
+      // a store waits in the skid behind a stalled device load and must already count as pending
+      b_latency_min = 40;
+      b_latency_max = 40;
+      store(0, 2, device_area(0, 0) + 32'h30, {$urandom, $urandom});
+      load(0, 2, 0, device_area(0, 0) + 32'h34);
+      store(1, 2, data_area(1) + 32'h340, {$urandom, $urandom});
+      store(2, 0, data_area(2) + 32'h341, {$urandom, $urandom});
+      push_frame(3, stack_area(3) + 32'h340, 3);
+      quiesce("stores behind a stalled load");
+      b_latency_min = 1;
+      b_latency_max = 4;
+
+      // one ID in order: many reads of one block
+      r_latency_min = 5;
+      r_latency_max = 40;
+      for (int i = 0; i < 8; i++)
+        for (int t = 0; t < 4; t++)
+          load(2'(t), 2, 0, data_area(2'(t)) + 32'h300 + 4 * i);
+      quiesce("one block, one ID");
+
+      // writes on one device ID from two threads; only thread 0's fail
+      for (int i = 0; i < 6; i++) begin
+        store(0, 2, WRITE_ERRORS + 32'h40 * i, {$urandom, $urandom});
+        store(1, 2, WRITE_ERRORS + 32'h800 + 32'h40 * i, {$urandom, $urandom});
+      end
+      quiesce("shared device ID");
+      if (scoreboard.reports_thread[1] != 0)
+        fail($sformatf("thread 1 got %0d store error reports for stores that succeeded", scoreboard.reports_thread[1]));
+      if (scoreboard.reports_thread[0] == 0)
+        fail("thread 0 got no store error report");
+
+      // random traffic on the reordering bus
+      bus_random();
+      reorder = 1;
+      random_traffic(1200);
+      quiesce("ordering traffic");
+      check_counters();
+      memory_check("ordering");
+    endtask
+
+    // REGIONS AND CONFIGURATION
+    task ahb_expect(bit write, bit [11:0] address, bit [31:0] wdata, bit [2:0] size, bit error, bit [31:0] rdata,
+                              bit check_data = 1);
+      bit [31:0] value;
+      bit response;
+      ahb_access(write, address, wdata, value, response, size);
+      if (response != error)
+        fail($sformatf("AHB %s of %03x size %0d: response %0d, expected %0d", write ? "write" : "read", address, size, response, error));
+      if (!write && !error && check_data && value != rdata)
+        fail($sformatf("AHB read of %03x gave %08x, expected %08x", address, value, rdata));
+    endtask
+
+    task ahb_pipelined();
+      ahb_item items[$];
+      bit [11:0] addresses[8] = '{12'h000, 12'h004, 12'h0fc, 12'h040, 12'h000, 12'h1f8, 12'h004, 12'h2f8};
+      for (int i = 0; i < 8; i++) begin
+        ahb_item item = new();
+        item.address = addresses[i];
+        item.trans = i == 0 ? 2'd2 : 2'd3;
+        items.push_back(item);
+        if (i == 3) begin
+          ahb_item other = new();
+          other.select = 0;
+          other.address = 12'h123;
+          items.push_back(other);
+          other = new();
+          other.trans = 2'd1;
+          items.push_back(other);
+          other = new();
+          other.trans = 2'd0;
+          items.push_back(other);
+        end
+      end
+      foreach (items[i])
+        ahb_q.push_back(items[i]);
+      foreach (items[i])
+        while (!items[i].done)
+          @(posedge clk_fabric);
+      foreach (items[i])
+        if (items[i].select && items[i].trans[1]) begin
+          bit known;
+          bit [31:0] expected = scoreboard.register_value(items[i].address, known);
+          if (items[i].response || (known && items[i].rdata != expected))
+            fail($sformatf("pipelined AHB read of %03x gave %08x response %0d, expected %08x", items[i].address,
+                           items[i].rdata, items[i].response, expected));
+        end
+    endtask
+
+    task test_regions();
+      bit [31:0] value;
+      aw_ready_pct = 90;
+      w_ready_pct = 90;
+      ar_ready_pct = 90;
+
+      // register file basics
+      ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+      ahb_expect(0, 12'h004, 0, 2, 0, 32'h0);
+      ahb_expect(0, 12'h00c, 0, 2, 0, 32'h0);
+      ahb_expect(0, 12'h018, 0, 2, 0, 32'h0);
+      ahb_expect(0, 12'h300, 0, 2, 0, 32'h0);
+      ahb_expect(0, 12'hffc, 0, 2, 0, 32'h0);
+      ahb_expect(1, 12'h0f0, 32'hffff_ffff, 2, 0, 0);
+      ahb_expect(0, 12'h0f0, 0, 2, 0, 32'h0);
+      ahb_expect(0, 12'h000, 0, 0, 1, 0);
+      ahb_expect(0, 12'h000, 0, 1, 1, 0);
+      ahb_expect(1, 12'h108, 32'hff, 3, 1, 0);
+      ahb_expect(1, 12'h020, 32'h0, 1, 1, 0);
+      ahb_expect(0, 12'h040, 0, 0, 1, 0);
+      check_tables();
+      ahb_random_idle = 1;
+      ahb_pipelined();
+      ahb_random_idle = 0;
+
+      // writes to read-only registers are ignored
+      ahb_expect(1, 12'h000, 32'h0, 2, 0, 0);
+      ahb_expect(1, 12'h004, 32'h1, 2, 0, 0);
+      ahb_expect(1, 12'h2f0, 32'hffff_ffc0, 2, 0, 0);
+      ahb_expect(1, 12'h2f8, 32'h0, 2, 0, 0);
+      ahb_expect(1, 12'h208, 32'h7, 2, 0, 0);
+      ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+      check_tables();
+
+      // field masks of the shadow and INJECT
+      set_region(3, 32'hffff_ffff, 32'hffff_ffff, 8'hff);
+      ahb_write(12'h108 + 48, 32'hffff_ffff);
+      check_tables();
+      ahb_write(12'h010, 32'h7fff_ffff);
+      ahb_check(12'h010);
+      ahb_write(12'h010, 32'h0);
+      ahb_check(12'h010);
+      set_region(3, 0, 0, 0);
+
+      // IDs of device regions are kept out of the normal choice
+      set_region(0, 32'h4000_0000, 32'h4000_03c0, {4'd0, 4'b1111});
+      set_region(1, 32'h4001_0000, 32'h4001_03c0, {4'd1, 4'b1111});
+      apply_table();
+      r_latency_min = 40;
+      r_latency_max = 40;
+      ar_log_id.delete();
+      load(0, 2, 0, data_area(0) + 32'h40);
+      load(0, 2, 0, data_area(0) + 32'h80);
+      load(0, 2, 0, device_area(0, 1));
+      quiesce("device IDs kept out");
+      if (ar_log_id.size() == 3 && (ar_log_id[0] != 2 || ar_log_id[1] != 3 || ar_log_id[2] != 1))
+        fail($sformatf("IDs %0d %0d %0d with devices on 0 and 1, expected 2 3 1", ar_log_id[0], ar_log_id[1], ar_log_id[2]));
+      r_latency_min = 3;
+      r_latency_max = 12;
+
+      // fifteen device regions leave one normal ID
+      for (int i = 0; i < 15; i++)
+        set_region(i, 32'h4800_0000 + 32'h1000 * i, 32'h4800_0fc0 + 32'h1000 * i, {4'(14 - i), 4'b1111});
+      apply_table();
+      check_tables();
+      for (int i = 0; i < 24; i++) begin
+        load(2'(i % 4), 2, 0, data_area(2'(i % 4)) + 32'h40 * i);
+        store(2'(i % 4), 2, data_area(2'(i % 4)) + 32'h800 + 32'h40 * i, {$urandom, $urandom});
+        if (i % 3 == 0)
+          store(2'(i % 4), 2, 32'h4800_0000 + 32'h1000 * (i % 15) + 32'h100 * (i % 4), {$urandom, $urandom});
+        else if (i % 3 == 1)
+          load(2'(i % 4), 2, 0, 32'h4800_0000 + 32'h1000 * (i % 15) + 32'h100 * (i % 4) + 4);
+      end
+      quiesce("one normal ID");
+      for (int i = 0; i < 15; i++)
+        set_region(i, 0, 0, 0);
+
+      // access faults, lowest index wins, pieces checked on their own
+      program_regions();
+      set_region(7, data_area(0) + 32'h200, data_area(0) + 32'h200, {4'd3, 4'b1111});
+      set_region(8, data_area(0) + 32'h1c0, data_area(0) + 32'h240, 8'b0000_0111);
+      set_region(9, stack_area(0) + 32'h840, stack_area(0) + 32'h87c, 8'b0000_0011);
+      apply_table();
+      check_tables();
+      for (int t = 0; t < 4; t++) begin
+        load(2'(t), 2, 0, UNMAPPED + 32'h10);
+        store(2'(t), 2, UNMAPPED + 32'h10, 1);
+        load(2'(t), 2, 0, UNMAPPED + 32'h1010);
+        store(2'(t), 2, UNMAPPED + 32'h1010, 1);
+        store(2'(t), 2, READ_ONLY + 32'h40 * t, 1);
+        load(2'(t), 2, 1, READ_ONLY + 32'h40 * t);
+        store(2'(t), 0, WRITE_ONLY + 32'h40 * t + 1, 2);
+        load(2'(t), 0, 1, WRITE_ONLY + 32'h40 * t + 1);
+        load(2'(t), 2, 0, data_area(2'(t)) + 2);
+        load(2'(t), 1, 0, data_area(2'(t)) + 3);
+        load(2'(t), 3, 0, data_area(2'(t)) + 8);
+        store(2'(t), 2, data_area(2'(t)) + 6, 3);
+        store(2'(t), 3, data_area(2'(t)) + 8, 4);
+        store(2'(t), 1, data_area(2'(t)) + 9, 5);
+        pop(2'(t), UNMAPPED + 32'h100, 4'd15);
+        pop(2'(t), WRITE_ONLY + 32'h100 + 32'h40 * t, 4'd9);
+        push_frame(2'(t), READ_ONLY + 32'h200 + 32'h40 * t, 6);
+        load(2'(t), 2, 0, UNMAPPED + 32'h1020);
+      end
+      quiesce("access faults");
+      for (int t = 0; t < 4; t++) begin
+        store(0, 2, data_area(0) + 32'h200 + 4 * t, {$urandom, $urandom});
+        load(0, 2, 0, data_area(0) + 32'h200 + 4 * t);
+        load(0, 2, 0, data_area(0) + 32'h1c0 + 4 * t);
+      end
+      push_frame(0, stack_area(0) + 32'h848, 8);
+      push_frame(0, stack_area(0) + 32'h884, 13);
+      pop(0, stack_area(0) + 32'h848, 4'd11);
+      pop(0, stack_area(0) + 32'h884, 4'd15);
+      quiesce("pieces of thread 0");
+      push_frame(1, stack_area(0) + 32'h884, 13, 1, 1);
+      pop(1, stack_area(0) + 32'h884, 4'd15);
+      quiesce("lowest index and pieces");
+
+      // bus errors on R and B
+      for (int t = 0; t < 4; t++) begin
+        load(2'(t), 2, 0, READ_ERRORS + 32'h100 * t + 8);
+        load(2'(t), 2, 0, READ_ERRORS + 32'h100 * t + 32'h48);
+        load(2'(t), 0, 0, READ_ERRORS + 32'h100 * t + 32'h43);
+        pop(2'(t), READ_ERRORS + 32'h100 * t + 32'h80, 4'd15);
+        store(2'(t), 2, WRITE_ERRORS + 32'h100 * t, 1);
+        store(2'(t), 2, WRITE_ERRORS + 32'h100 * t + 32'h40, 1);
+        push_frame(2'(t), WRITE_ERRORS + 32'h100 * t + 32'h98, 9);
+        store(2'(t), 2, WRITE_ERRORS + 32'h800 + 32'h100 * t, 1);
+      end
+      quiesce("bus errors");
+      ahb_check(12'h040);
+      ahb_write(12'h040, 0);
+      ahb_check(12'h040);
+
+      // a device region changes ID while its store is buffered
+      b_latency_min = 80;
+      b_latency_max = 80;
+      store(0, 2, device_area(0, 0) + 32'h20, {$urandom, $urandom});
+      wait_cycles(10);
+      ahb_write(12'h108, {4'd7, 4'b1111});
+      fork
+        ahb_write(12'h008, 32'h1);
+        begin
+          wait_cycles(2);
+          load(0, 2, 0, device_area(0, 0) + 32'h20);
+          load(1, 2, 0, device_area(1, 0) + 32'h20);
+        end
+      join
+      wait_apply_done();
+      b_latency_min = 2;
+      b_latency_max = 6;
+      store(2, 2, device_area(2, 0), {$urandom, $urandom});
+      load(2, 2, 0, device_area(2, 0));
+      quiesce("device ID change");
+      check_tables();
+
+      // applies under traffic
+      weight_device = 10;
+      weight_fence = 0;
+      fork
+        random_traffic(300);
+        for (int i = 0; i < 4; i++) begin
+          wait_cycles($urandom_range(60, 10));
+          ahb_write(12'h118, {4'(i % 2 ? 14 : 10), 4'b1111});
+          ahb_write(12'h008, 32'h1);
+          wait_apply_done();
+        end
+      join
+      quiesce("applies under traffic");
+      check_tables();
+
+      // apply while a push is open: remaining beats, another thread, another thread's push
+      push_beat(0, 3, stack_area(0) + 32'h400, {$urandom, $urandom}, 0);
+      push_beat(0, 3, stack_area(0) + 32'h408, {$urandom, $urandom}, 0);
+      wait_cycles(5);
+      fork
+        begin
+          ahb_write(12'h008, 32'h1);
+          wait_apply_done();
+        end
+        begin
+          wait_cycles(30);
+          push_beat(0, 3, stack_area(0) + 32'h410, {$urandom, $urandom}, 0);
+          push_beat(0, 2, stack_area(0) + 32'h418, {$urandom, $urandom}, 1);
+        end
+      join
+      quiesce("apply with an open push");
+      push_beat(1, 2, stack_area(1) + 32'h43c, {$urandom, $urandom}, 0);
+      wait_cycles(5);
+      fork
+        begin
+          ahb_write(12'h008, 32'h1);
+          wait_apply_done();
+        end
+        begin
+          wait_cycles(30);
+          load(2, 2, 0, data_area(2) + 32'h10);
+          push_beat(1, 3, stack_area(1) + 32'h440, {$urandom, $urandom}, 1);
+        end
+      join
+      quiesce("apply with an open push and another thread");
+      push_beat(2, 2, stack_area(2) + 32'h404, {$urandom, $urandom}, 0);
+      push_beat(3, 2, stack_area(3) + 32'h404, {$urandom, $urandom}, 0);
+      push_beat(2, 3, stack_area(2) + 32'h408, {$urandom, $urandom}, 1);
+      push_beat(3, 3, stack_area(3) + 32'h408, {$urandom, $urandom}, 1);
+      pop(2, stack_area(2) + 32'h410, 4'd6);
+      pop(3, stack_area(3) + 32'h410, 4'd6);
+      push_beat(2, 3, stack_area(2) + 32'h480, {$urandom, $urandom}, 0);
+      push_beat(2, 3, stack_area(2) + 32'h48c, {$urandom, $urandom}, 0);
+      push_beat(2, 2, stack_area(2) + 32'h488, {$urandom, $urandom}, 0);
+      push_beat(2, 2, stack_area(2) + 32'h48e, {$urandom, $urandom}, 1);
+      push_beat(3, 2, stack_area(3) + 32'h482, {$urandom, $urandom}, 0);
+      push_beat(3, 3, stack_area(3) + 32'h488, {$urandom, $urandom}, 1);
+      pop(2, stack_area(2) + 32'h490, 4'd7);
+      pop(3, stack_area(3) + 32'h490, 4'd7);
+      quiesce("interleaved push beats");
+
+      // the core programs the table through its own stores
+      b_latency_min = 2;
+      b_latency_max = 2;
+      store(2, 2, 32'h4f00_0118, {32'h0, 24'h0, 4'd11, 4'b1111});
+      store(2, 2, 32'h4f00_0008, 64'h1);
+      store(3, 2, data_area(3) + 32'h20, {$urandom, $urandom});
+      wait_offered();
+      wait_cycles(40);
+      wait_apply_done();
+      quiesce("apply by the core");
+      check_tables();
+
+      // two shadow writes then an apply
+      ahb_write(12'h1e0, data_area(1) + 32'h40);
+      ahb_write(12'h1e8, {4'd6, 4'b1111});
+      ahb_write(12'h1e4, data_area(1) + 32'h40);
+      apply_table();
+      store(1, 2, data_area(1) + 32'h40, {$urandom, $urandom});
+      load(1, 2, 0, data_area(1) + 32'h44);
+      quiesce("two shadow writes");
+      check_tables();
+      check_counters();
+      memory_check("regions");
+    endtask
+
+    // ECC
+    task inject(int array, int first, int second = -1);
+      bit [31:0] value = {1'b1, 13'b0, 2'(array), second >= 0, 7'(second < 0 ? 0 : second), 1'b1, 7'(first)};
+      ahb_write(12'h010, value);
+    endtask
+
+    task ecc_case(int array, int first, int second, int index);
+      bit [1:0] thread = 2'(index % 4);
+      bit [31:0] address = data_area(thread) + 32'h40 * (index % 16) + 8 * (index % 8) + 4 * ((index / 8) % 2);
+      inject(array, first, second);
+      if (array == ARRAY_ROB) begin
+        load(thread, 2, 0, address);
+      end else begin
+        store(thread, 2, address, {$urandom, $urandom});
+        if (array == ARRAY_FWD)
+          load(thread, 2, 0, address);
+      end
+      quiesce("ecc case");
+      check_counters();
+    endtask
+
+    // One flipped bit at every codeword position of an array. Every data bit reaches a port: a
+    // doubleword push beat forwards to two word loads or drains as one W beat, and a pop beat of two
+    // registers retires one ROB slot.
+    task ecc_sweep(int array, int positions);
+      bit [11:0] counters[3] = '{12'h020 + 4 * array, 12'h030 + 4 * array, 12'h044};
+      b_latency_min = 4;
+      b_latency_max = 4;
+      for (int position = 0; position < positions; position++) begin
+        bit [1:0] thread = 2'(position % 4);
+        bit [31:0] address = data_area(thread) + 32'h40 * (position % 16) + 8 * ((position / 3) % 8);
+        inject(array, position);
+        if (array == ARRAY_ROB) begin
+          pop(thread, address + 8, 4'd5);
+        end else begin
+          push_beat(thread, 3, address, {$urandom, $urandom}, 1);
+          if (array == ARRAY_FWD) begin
+            load(thread, 2, 0, address);
+            load(thread, 2, 1, address + 4);
+          end
+        end
+        quiesce("ecc sweep");
+        foreach (counters[i])
+          ahb_check(counters[i]);
+      end
+    endtask
+
+    task test_ecc();
+      int sb_bits[10] = '{0, 5, 31, 32, 50, 63, 64, 70, 71, 79};
+      int rob_bits[9] = '{0, 17, 40, 63, 64, 80, 87, 88, 95};
+      int index = 0;
+      ecc_sweep(ARRAY_FWD, 80);
+      ecc_sweep(ARRAY_DRN, 80);
+      ecc_sweep(ARRAY_ROB, 96);
+      b_latency_min = 30;
+      b_latency_max = 30;
+      for (int i = 0; i < 4; i++) begin
+        ecc_case(ARRAY_FWD, sb_bits[i], sb_bits[9 - i], index++);
+        ecc_case(ARRAY_DRN, sb_bits[9 - i], sb_bits[i], index++);
+        ecc_case(ARRAY_ROB, rob_bits[i], rob_bits[8 - i], index++);
+      end
+
+      // clear by writing
+      for (int i = 0; i < 8; i++)
+        ahb_write(status_registers[i], 32'hffff_ffff);
+      check_counters();
+
+      // array 3 stays armed and flips nothing
+      inject(3, 4, 9);
+      store(2, 2, data_area(2) + 32'h7f0, {$urandom, $urandom});
+      load(2, 2, 0, data_area(2) + 32'h7f0);
+      load(2, 2, 0, data_area(2) + 32'h7f8);
+      quiesce("array 3");
+      check_counters();
+      ahb_write(12'h010, 0);
+
+      // a pop beat through a corrupted ROB slot, a push beat through a corrupted drain row
+      inject(ARRAY_ROB, 3, 90);
+      pop(1, stack_area(1) + 32'h100, 4'd8);
+      quiesce("pop through a bad slot");
+      inject(ARRAY_DRN, 12);
+      push_frame(2, stack_area(2) + 32'h120, 6);
+      quiesce("push through a corrected row");
+      inject(ARRAY_DRN, 1, 2);
+      push_frame(3, stack_area(3) + 32'h120, 6);
+      quiesce("push through a bad row");
+      check_counters();
+
+      // A bus error of thread 0 and a drain error of thread 1, swept over their distance. The B is held
+      // long enough for the injection to be armed between the two stores.
+      b_latency_min = 90;
+      b_latency_max = 90;
+      for (int k = 0; k < 10; k++) begin
+        int before0 = scoreboard.reports_thread[0];
+        int before1 = scoreboard.reports_thread[1];
+        longint target;
+        aw_log_cycle.delete();
+        store(0, 2, WRITE_ERRORS + 32'h40 * k, {$urandom, $urandom});
+        wait_offered();
+        while (aw_log_cycle.size() == 0)
+          @(posedge clk_core);
+        inject(ARRAY_DRN, 7, 40);
+        target = aw_log_cycle[0] + 90 - 9 + k;
+        if (edges >= target)
+          fail("two store errors: the injection took too long to arm");
+        while (edges < target)
+          @(posedge clk_core);
+        store(1, 2, data_area(1) + 32'h700 + 8 * k, {$urandom, $urandom});
+        quiesce("two store errors");
+        expect_value($sformatf("reports of thread 0, distance %0d", k), scoreboard.reports_thread[0] - before0, 1);
+        expect_value($sformatf("reports of thread 1, distance %0d", k), scoreboard.reports_thread[1] - before1, 1);
+      end
+      check_counters();
+      memory_check("ecc");
+    endtask
+
+    // PUSH AND POP
+    task test_pushpop();
+      program_regions();
+      reorder = 1;
+      aw_ready_pct = 85;
+      w_ready_pct = 85;
+      ar_ready_pct = 85;
+      b_latency_min = 2;
+      b_latency_max = 12;
+      r_latency_min = 2;
+      r_latency_max = 12;
+      for (int size = 0; size < 2; size++)
+        for (int offset = 0; offset < 16; offset++) begin
+          bit [1:0] thread = 2'(offset % 4);
+          int count = size == 0 ? 5 : 13;
+          bit [31:0] top = stack_area(thread) + 32'h1000 + 32'h80 * offset + 4 * offset;
+          push_frame(thread, top, count, 1'(offset >> 1), 1'(offset >> 2), size);
+          pop(thread, top, rlist_of(count));
+          fence(thread);
+          pop(thread, top, rlist_of(count));
+          if (offset % 4 == 3)
+            quiesce("push and pop");
+        end
+      for (int rlist = 4; rlist < 16; rlist++)
+        for (int t = 0; t < 4; t++)
+          pop(2'(t), stack_area(2'(t)) + 32'h1000 + 4 * $urandom_range(300, 20), 4'(rlist));
+      quiesce("every register list");
+
+      // an open push, then another thread's device write and read
+      push_beat(0, 2, stack_area(0) + 32'h600 - 12, {$urandom, $urandom}, 0);
+      store(1, 2, device_area(1, 0), {$urandom, $urandom});
+      load(1, 2, 0, device_area(1, 0));
+      push_beat(0, 2, stack_area(0) + 32'h600 - 8, {$urandom, $urandom}, 0, 3);
+      push_beat(0, 2, stack_area(0) + 32'h600 - 4, {$urandom, $urandom}, 1, 3);
+      pop(0, stack_area(0) + 32'h600, 4'd6);
+      quiesce("open push and a device access");
+
+      // bubbles inside pushes, single registers, descending beats
+      for (int t = 0; t < 4; t++) begin
+        push_frame(2'(t), stack_area(2'(t)) + 32'h700, 1, 1, 0, 3);
+        push_frame(2'(t), stack_area(2'(t)) + 32'h73c, 13, 0, 1, 3);
+        pop(2'(t), stack_area(2'(t)) + 32'h700, 4'd4);
+        pop(2'(t), stack_area(2'(t)) + 32'h73c, 4'd15);
+      end
+      quiesce("bubbles");
+      bus_random();
+      weight_push = 25;
+      weight_pop = 25;
+      random_traffic(900);
+      quiesce("push and pop traffic");
+      check_counters();
+      memory_check("pushpop");
+    endtask
+
+    // RESETS
+    // A read that a fabric reset may cut short.
+    task ahb_probe(bit [11:0] address);
+      bit [31:0] value, expected;
+      bit response, known;
+      ahb_access(0, address, 0, value, response);
+      expected = scoreboard.register_value(address, known);
+      if (!response && known && value != expected && address != 12'h040)
+        fail($sformatf("AHB read of %03x gave %08x, expected %08x", address, value, expected));
+    endtask
+
+    task check_status(bit expected);
+      bit [31:0] value;
+      bit response;
+      ahb_access(0, 12'h004, 0, value, response);
+      if (response || value != {31'b0, expected})
+        fail($sformatf("STATUS reads %08x response %0d, expected %0d", value, response, expected));
+    endtask
+
+    // A store and a load offered so that the first cycle of req_ready takes them.
+    task first_cycle_after_core_reset();
+      @(posedge rst_core_n);
+      store(1, 2, data_area(1) + 32'h3f0, {$urandom, $urandom});
+      load(1, 2, 0, data_area(1) + 32'h3f0);
+      load(2, 2, 0, data_area(2) + 32'h3f0);
+    endtask
+
+    task core_reset_in_traffic(realtime length_ns);
+      fork
+        random_traffic(120);
+        begin
+          wait_cycles($urandom_range(250, 40));
+          fork
+            first_cycle_after_core_reset();
+            reset_core(length_ns);
+            if (length_ns >= 600.0) begin
+              @(negedge rst_core_n);
+              $display("core reset at %0t", $realtime);
+              fabric_wait(4);
+              check_status(1);
+              ahb_expect(0, 12'h020, 0, 2, 1, 0);
+              ahb_expect(1, 12'h100, 32'h40, 2, 1, 0);
+              ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+              if (rst_core_n)
+                fail($sformatf("bench: the core reset ended before its AHB checks (%0t)", $realtime));
             end
           join
         end
       join
-      quiesce("random point");
-    end
-    program_regions();
-    random_traffic(100);
-    quiesce("reset_both end");
-    memory_check("reset_both");
-  endtask
+      quiesce("after a core reset");
+      check_status(0);
+      check_tables();
+    endtask
 
-  // RANDOM
-  task automatic test_random();
-    program_regions();
-    bus_random();
-    if (seed % 2 == 0) begin
-      weight_push = 16;
-      weight_pop = 16;
-      weight_device = 12;
-    end
-    fork
-      random_traffic(5000);
-      begin
-        for (int i = 0; i < 16; i++) begin
-          wait_cycles($urandom_range(400, 100));
-          bus_random();
-          case (i % 3)
-            0: check_counters();
-            1: begin
-              ahb_write(12'h118, {4'(i % 2 ? 14 : 10), 4'b1111});
-              ahb_write(12'h008, 32'h1);
-              wait_apply_done();
-            end
-            default: begin
-              for (int r = 0; r < 6; r++)
-                ahb_check(12'h200 + 16 * r + 4 * (r % 3));
-            end
-          endcase
+    // Core-side registers answer OKAY once the fabric side has seen the end of the core reset.
+    task core_reset_release_access();
+      bit [31:0] value;
+      bit response;
+      reset_core(300.0);
+      fabric_wait(7);
+      ahb_access(0, 12'h020, 0, value, response);
+      if (response)
+        fail("CORR_FWD read 7 fabric cycles after the core reset ended with ERROR");
+      check_status(0);
+      wait_cycles(10);
+    endtask
+
+    task fabric_wait(int count);
+      repeat (count) @(posedge clk_fabric);
+    endtask
+
+    // A core reset during an AHB write must not bring the write back afterwards.
+    task core_reset_in_crossing(int offset, realtime length_ns);
+      bit [31:0] value, rdata;
+      bit response;
+      bit [31:0] written = 32'h1234_5640 + (offset << 8);
+      fork
+        ahb_access(1, 12'h190, written, rdata, response);
+        begin
+          wait_cycles(offset);
+          #($urandom_range(3000, 100) / 1000.0);
+          rst_core_n = 1'b0;
+          #(length_ns);
+          rst_core_n = 1'b1;
         end
-      end
-    join
-    quiesce("random");
-    check_tables();
-    check_counters();
-    memory_check("random");
-  endtask
+      join
+      wait_ready();
+      wait_cycles(30);
+      ahb_read(12'h190, value);
+      if (value != 0)
+        fail($sformatf("core reset %0d cycles into an AHB write: REGION_BASE(9) is %08x, not its reset value", offset, value));
+      scoreboard.shadow.write(9, 0, 0);
+      wait_cycles(20);
+      ahb_check(12'h190);
+    endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "forward": test_forward();
-      "ordering": test_ordering();
-      "regions": test_regions();
-      "ecc": test_ecc();
-      "pushpop": test_pushpop();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_both": test_reset_both();
-      "random": test_random();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
-    quiesce("end of test");
-  endtask
+    task test_reset_core();
+      program_regions();
+      bus_random();
+      core_reset_in_traffic(160.0);
+      program_regions();
+      core_reset_in_traffic(230.0);
+      program_regions();
+      core_reset_in_traffic(700.0);
+      bus_default();
+      core_reset_release_access();
+      for (int offset = 0; offset < 30; offset++)
+        core_reset_in_crossing(offset, 160.0);
+      program_regions();
+      bus_random();
+      random_traffic(200);
+      quiesce("core reset run");
+      check_counters();
+      memory_check("reset_core");
+    endtask
+
+    // A fabric reset during an AHB write leaves the old or the new value, never a mix, and it stays.
+    task fabric_reset_in_crossing(int offset, realtime length_ns);
+      bit [31:0] old_value = 32'h5a5a_5a40 ^ (offset << 12);
+      bit [31:0] new_value = ~old_value & 32'hffff_ffc0;
+      bit [31:0] value, other, rdata;
+      bit response;
+      ahb_write(12'h194, old_value);
+      ahb_write(12'h198, 32'h0000_0030);
+      fork
+        ahb_access(1, 12'h194, new_value, rdata, response);
+        begin
+          wait_cycles(offset);
+          #($urandom_range(3000, 100) / 1000.0);
+          rst_fabric_n = 1'b0;
+          #(length_ns);
+          rst_fabric_n = 1'b1;
+        end
+      join
+      ahb_read(12'h004, value);
+      ahb_read(12'h194, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("fabric reset %0d cycles into an AHB write: REGION_LIMIT(9) is %08x, neither %08x nor %08x",
+                       offset, value, old_value, new_value));
+      ahb_read(12'h198, other);
+      if (other != 32'h30)
+        fail($sformatf("fabric reset %0d cycles into an AHB write: REGION_CFG(9) became %08x", offset, other));
+      scoreboard.shadow.write(9, 1, value);
+      wait_cycles(40);
+      ahb_check(12'h194);
+      ahb_check(12'h190);
+    endtask
+
+    task test_reset_fabric();
+      program_regions();
+      bus_random();
+      weight_fence = 0;
+      fork
+        random_traffic(900);
+        begin
+          for (int offset = 0; offset < 28; offset++)
+            fabric_reset_in_crossing(offset, 160.0);
+          for (int i = 0; i < 3; i++) begin
+            fork
+              foreach (status_registers[r])
+                ahb_probe(status_registers[r]);
+              begin
+                fabric_wait($urandom_range(12, 1));
+                reset_fabric(160.0 + 40.0 * i);
+              end
+            join
+            ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+            ahb_check(12'h200);
+            check_status(0);
+          end
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      quiesce("fabric reset run");
+      check_tables();
+      check_counters();
+      memory_check("reset_fabric");
+    endtask
+
+    task both_resets(realtime core_ns, realtime fabric_ns, realtime skew_ns);
+      fork
+        begin
+          @(posedge clk_core);
+          #1.1;
+          rst_core_n = 1'b0;
+          #(core_ns);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(skew_ns);
+          rst_fabric_n = 1'b0;
+          #(fabric_ns);
+          rst_fabric_n = 1'b1;
+        end
+        first_cycle_after_core_reset();
+        begin
+          @(negedge rst_fabric_n);
+          @(posedge rst_fabric_n);
+          ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+        end
+      join
+      quiesce("after both resets");
+      check_status(0);
+      check_tables();
+      check_counters();
+    endtask
+
+    // Scan mode hands both resets to their domains unsynchronized. It is left again while both
+    // resets are low, so that neither domain sees its reset change.
+    task scan_mode_resets();
+      quiesce("before scan mode");
+      scan_mode = 1'b1;
+      fork
+        reset_core(160.0);
+        reset_fabric(160.0);
+        first_cycle_after_core_reset();
+      join
+      fabric_wait(8);
+      ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+      check_status(0);
+      program_regions();
+      random_traffic(60);
+      quiesce("scan mode traffic");
+      check_tables();
+      @(posedge clk_core);
+      #1.3;
+      rst_core_n = 1'b0;
+      rst_fabric_n = 1'b0;
+      #(100.0);
+      scan_mode = 1'b0;
+      #(100.0);
+      rst_fabric_n = 1'b1;
+      #(7.0);
+      rst_core_n = 1'b1;
+      wait_ready();
+      fabric_wait(8);
+      check_status(0);
+      check_tables();
+    endtask
+
+    task test_reset_both();
+      bus_random();
+
+      // minimum length, each alone and both
+      program_regions();
+      fork
+        random_traffic(100);
+        begin
+          wait_cycles(60);
+          fork
+            reset_core(160.0);
+            first_cycle_after_core_reset();
+          join
+        end
+      join
+      quiesce("minimum core reset");
+      check_tables();
+      program_regions();
+      fork
+        random_traffic(100);
+        begin
+          wait_cycles(60);
+          reset_fabric(160.0);
+          ahb_expect(0, 12'h000, 0, 2, 0, 32'h4c53_5501);
+          ahb_check(12'h100);
+        end
+      join
+      quiesce("minimum fabric reset");
+      both_resets(160.0, 160.0, 0.0);
+      both_resets(160.0, 160.0, 55.0);
+      both_resets(300.0, 160.0, 90.0);
+
+      // random points of random traffic, apply and AHB accesses in flight
+      for (int i = 0; i < 3; i++) begin
+        program_regions();
+        fork
+          random_traffic(150);
+          begin
+            wait_cycles($urandom_range(200, 20));
+            fork
+              begin
+                bit [31:0] rdata;
+                bit response;
+                ahb_access(1, 12'h128, {4'd8, 4'b1111}, rdata, response);
+                ahb_access(1, 12'h008, 32'h1, rdata, response);
+              end
+              begin
+                wait_cycles($urandom_range(30, 0));
+                both_resets(160.0 + $urandom_range(200, 0), 160.0 + $urandom_range(200, 0), $urandom_range(120, 0));
+              end
+            join
+          end
+        join
+        quiesce("random point");
+      end
+      scan_mode_resets();
+      program_regions();
+      random_traffic(100);
+      quiesce("reset_both end");
+      memory_check("reset_both");
+    endtask
+
+    // RANDOM
+    task test_random();
+      program_regions();
+      bus_random();
+      if (seed % 2 == 0) begin
+        weight_push = 16;
+        weight_pop = 16;
+        weight_device = 12;
+      end
+      fork
+        random_traffic(5000);
+        begin
+          for (int i = 0; i < 16; i++) begin
+            wait_cycles($urandom_range(400, 100));
+            bus_random();
+            case (i % 3)
+              0: check_counters();
+              1: begin
+                ahb_write(12'h118, {4'(i % 2 ? 14 : 10), 4'b1111});
+                ahb_write(12'h008, 32'h1);
+                wait_apply_done();
+              end
+              default: begin
+                for (int r = 0; r < 6; r++)
+                  ahb_check(12'h200 + 16 * r + 4 * (r % 3));
+              end
+            endcase
+          end
+        end
+      join
+      quiesce("random");
+      check_tables();
+      check_counters();
+      memory_check("random");
+    endtask
+
+    task run_test();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "forward": test_forward();
+        "ordering": test_ordering();
+        "regions": test_regions();
+        "ecc": test_ecc();
+        "pushpop": test_pushpop();
+        "reset_core": test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "reset_both": test_reset_both();
+        "random": test_random();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+      quiesce("end of test");
+    endtask
+
+  endclass
