@@ -48,7 +48,8 @@ Clocks, resets and test
    * - ``scan_out``
      - out
      - 8
-     - scan chain outputs; tied low until the chains are stitched
+     - scan chain outputs, meaningful in shift mode only; outside it each shows the last flop of its
+       chain
 
 Request port (north, ``clk_core``)
 ----------------------------------

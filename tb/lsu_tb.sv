@@ -852,8 +852,6 @@ module lsu_tb;
   always @(negedge clk_core) begin
     cyc = edges + 1;
     lsu_ref_pkg::cycle = cyc;
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out is %02x, not tied low", scan_out));
     if ($isunknown({req_ready, wb_valid, wb_store_error, wb_stores_pending, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
                     axi_rready}))
       fail("a control output of the core domain is unknown");
