@@ -1,5 +1,5 @@
 # TOOL COMMANDS
-THREADS ?= 6
+THREADS ?= 8
 SYNTHESIZE = gatesyn tools/synth.tcl
 PLACE_ROUTE = laypnr -exit
 REFERENCE = gatesyn ref --threads $(THREADS)
