@@ -8,7 +8,8 @@ include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan pins scan pdn place_global scan_stitch place image equiv early check ci ci-flow clean FORCE
+.PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
+	image equiv early check clock_check signoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -26,9 +27,16 @@ INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
 INPUTS_pins := flow/pins.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/1_floorplan.odb
 INPUTS_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/2_pins.odb
 INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/3_scan_swap.odb
-INPUTS_place_global := flow/place_global.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/4_pdn.odb
+INPUTS_place_global := flow/place_global.tcl flow/trees.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/4_pdn.odb
 INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/5_place_global.odb
 INPUTS_place_detail := flow/place_detail.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/6_scan_stitch.odb
+SDC_BOTH := constraints/lsu_func.sdc constraints/lsu_shift.sdc
+INPUTS_clock_tree := flow/clock_tree.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/7_place_detail.odb
+INPUTS_repair_tree := flow/repair_tree.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
+INPUTS_route_global := flow/route_global.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
+INPUTS_route_detail := flow/route_detail.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/10_route_global.odb
+INPUTS_route_repair := flow/route_repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
+INPUTS_final := flow/final.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/12_route_repair.odb
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -53,6 +61,12 @@ $(eval $(call stage,4_pdn,pdn))
 $(eval $(call stage,5_place_global,place_global))
 $(eval $(call stage,6_scan_stitch,scan_stitch))
 $(eval $(call stage,7_place_detail,place_detail))
+$(eval $(call stage,8_clock_tree,clock_tree))
+$(eval $(call stage,9_repair_tree,repair_tree))
+$(eval $(call stage,10_route_global,route_global))
+$(eval $(call stage,11_route_detail,route_detail))
+$(eval $(call stage,12_route_repair,route_repair))
+$(eval $(call stage,final,final))
 
 floorplan: $(BUILD)/1_floorplan.odb
 pins: $(BUILD)/2_pins.odb
@@ -61,9 +75,32 @@ pdn: $(BUILD)/4_pdn.odb
 place_global: $(BUILD)/5_place_global.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place_detail.odb
+clock_tree: $(BUILD)/8_clock_tree.odb
+repair_tree: $(BUILD)/9_repair_tree.odb
+route_global: $(BUILD)/10_route_global.odb
+route: $(BUILD)/11_route_detail.odb
+route_repair: $(BUILD)/12_route_repair.odb
+final: $(BUILD)/final.odb
+
+# GDS
+# The routed DEF takes the kit's cell and SRAM layouts; pins keep their pin datatype and labels.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef)
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)
+# The SRAM layouts hold a few empty bit-cell placeholders.
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: $(BUILD)/lsu.gds
+$(BUILD)/lsu.gds: $(BUILD)/final.odb flow/gds.py
+	klayout -zz -rd design=$(TOP) -rd def_file=$(BUILD)/final.def -rd gds_out=$@ -rd tech_file=$(PLATFORM)/sg13g2.lyt \
+	    -rd map_file=$(PLATFORM)/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	    -rd allow_empty='$(GDS_EMPTY)' -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
 
 # PICTURE
-image: doc/layout_placed.png
+image: doc/layout_placed.png doc/layout_routed.png
 # Cells vanish from a picture narrower than about 1,500 pixels, so it is drawn wide and shrunk.
 doc/layout_placed.png: $(BUILD)/7_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_full.png IMAGE_WIDTH=1600 \
@@ -71,6 +108,10 @@ doc/layout_placed.png: $(BUILD)/7_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_rudy.png IMAGE_WIDTH=1600 IMAGE_RUDY=1 \
 	    $(IMAGE) flow/image.tcl >> $(BUILD)/logs/image.log 2>&1
 	convert $(BUILD)/reports/place_full.png -resize 1000x -colors 64 $@
+doc/layout_routed.png: $(BUILD)/final.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
+	    $(IMAGE) flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
+	convert $(BUILD)/reports/routed_full.png -resize 1000x -colors 64 $@
 
 # CHECKS
 equiv: $(BUILD)/equiv/pass
@@ -80,6 +121,24 @@ early: $(BUILD)/6_scan_stitch.odb
 
 check: $(BUILD)/7_place_detail.odb
 	$(PLACE_ROUTE) scripts/check_floorplan.tcl
+
+clock_check: $(BUILD)/final.odb
+	$(PLACE_ROUTE) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
+	    sed -n '/^clock clk_core/,$$p' $(BUILD)/logs/clock_report.log; exit $$status
+
+# SIGN-OFF
+# The whole flow to GDS, then the project's own checks and sign-off. Every step runs even when one before it fails, and
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff:
+	$(MAKE) gds
+	status=0; \
+	$(MAKE) check || status=1; \
+	$(MAKE) clock_check || status=1; \
+	$(MAKE) scan_shift || status=1; \
+	$(MAKE) reset_x || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # CI
 # Sign-off's own early checks, the flow through scan stitching with its stage checks, equivalence of that netlist with

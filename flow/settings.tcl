@@ -1,5 +1,5 @@
 # SESSION
-set threads 6
+set threads 8
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/lsu"}]
@@ -11,7 +11,10 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters { lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters { lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
 set sdc_func constraints/lsu_func.sdc
+set sdc_shift constraints/lsu_shift.sdc
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # FLOORPLAN
@@ -93,7 +96,12 @@ set clock_gate_master sg13g2_slgcp_1
 
 # GLOBAL PLACEMENT
 set place_density 0.60
-set tie_separation 2.0
+set max_wire_length 600               ;# um; also cuts the constant scan enable tree, whose slew repair cannot see
+set tie_fanout 8                      ;# Liberty fanout limit
+set tie_tile 40.0                     ;# tie sharing tile, um
+set tree_fanout 8                     ;# reset and scan enable trees
+set tree_leaf_buffer sg13g2_buf_4
+set tree_buffer sg13g2_buf_8
 set port_buffer sg13g2_buf_4
 # Routing capacity kept back on each layer, read by the placer and global routing.
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
@@ -101,6 +109,30 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 # DETAILED PLACEMENT
 set detail_max_displacement 100
 set report_paths 20
+
+# CLOCK TREE
+set cts_cluster_size 8                ;# Liberty fanout limit
+set cts_max_skew 0.30                 ;# half the skew target
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_ndr half                      ;# double spacing on the upper half of the levels
+
+# REPAIR BEHIND THE TREE
+set setup_margin 0.30                 ;# room for routing and for the maximum RC at sign-off
+set hold_margin 0.10                  ;# SRAM inputs
+
+# ROUTING
+# Global routing keeps more of Metal2 and Metal3 free for pin access and the detailed router than placement assumed.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                 ;# percent below the allowed ratios
+set route_seed 1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform/IHP_rcx_patterns.rules
+# Resistance of one cut, ohm, as the technology LEF gives it; the platform's estimate values take a tenth of it.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set routed_setup_margin 0.30          ;# sign-off's maximum RC at the slow corner
+set routed_hold_margin 0.05
 
 # SESSION PROCS
 # Liberty, constraints and wire values for a timed stage.
@@ -112,7 +144,56 @@ proc load_timing {} {
     set text [utl::teeStringEnd]
     set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
     if {[llength $unmatched]} { error "constraints match nothing: [join $unmatched {; }]" }
+    set_wire_values
+}
+
+# Both modes at the slow and the fast corner, for the stages behind the clock tree. The port budgets follow the
+# tree, so the constraints are read with the tree marked as built.
+proc load_scenes {} {
+    foreach lib [concat $::slow_libs $::fast_libs] { read_liberty $lib }
+    set ::clock_tree_built 1
+    utl::teeStringBegin
+    read_sdc -mode func $::sdc_func
+    read_sdc -mode shift $::sdc_shift
+    set text [utl::teeStringEnd]
+    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
+    if {[llength $unmatched]} { error "constraints match nothing: [join $unmatched {; }]" }
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    set_wire_values
+}
+
+# Wire values of the platform for estimates, with the vias at the resistance that extraction and sign-off use.
+proc set_wire_values {} {
     source $::platform/setRC.tcl
+    foreach {layer ohms} $::via_resistance {
+        if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+    }
+}
+
+# Extraction with the platform's rules and the vias at the LEF's resistance.
+proc extract_layout {spef} {
+    foreach {layer ohms} $::via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Worst setup and hold slack of every scene, one line each.
+proc report_scenes {} {
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        set line $scene
+        foreach delay {max min} {
+            utl::teeStringBegin
+            report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end
+            set text [utl::teeStringEnd]
+            set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
+            append line [format "  %s %.3f" [expr {$delay eq "max" ? "setup" : "hold"}] [tcl::mathfunc::min {*}$slacks]]
+        }
+        puts "scene $line"
+    }
 }
 
 proc save_stage {name} {

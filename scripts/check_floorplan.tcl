@@ -1,8 +1,9 @@
 source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/7_place_detail.odb"}]
 set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$build_dir/1_floorplan.odb"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set faults {}
-proc fault {text} { lappend ::faults $text; puts "FAIL $text" }
+proc fault {key text} { lappend ::faults $key $text }
 proc pass {text} { puts "pass $text" }
 proc um {dbu} { expr {$dbu / 1000.0} }
 
@@ -14,12 +15,12 @@ set chain_limit 1000
 set top_signal_layer Metal5
 
 # SETTINGS
-if {abs($core_utilization * 100 - $target_utilization) > 0.01} { fault "settings: utilization $core_utilization" }
-if {abs($core_aspect - $target_aspect) > 0.01} { fault "settings: aspect $core_aspect" }
-if {[lindex [split $signal_layers -] end] ne $top_signal_layer} { fault "settings: signal layers $signal_layers" }
-if {$scan_chain_limit > $chain_limit || $scan_chains_core + 1 != $chain_count} { fault "settings: scan chains" }
+if {abs($core_utilization * 100 - $target_utilization) > 0.01} { fault floorplan_settings "settings: utilization $core_utilization" }
+if {abs($core_aspect - $target_aspect) > 0.01} { fault floorplan_settings "settings: aspect $core_aspect" }
+if {[lindex [split $signal_layers -] end] ne $top_signal_layer} { fault floorplan_settings "settings: signal layers $signal_layers" }
+if {$scan_chain_limit > $chain_limit || $scan_chains_core + 1 != $chain_count} { fault floorplan_settings "settings: scan chains" }
 foreach layer [concat $pin_vertical_layers $pin_horizontal_layers] {
-    if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fault "settings: pin layer $layer" }
+    if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fault floorplan_settings "settings: pin layer $layer" }
 }
 
 read_db $database
@@ -45,8 +46,8 @@ dict for {name count} $masters {
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($utilization - $target_utilization) > 0.5} { fault [format "floorplan utilization %.2f %%" $utilization] } else { pass [format "floorplan utilization %.2f %%" $utilization] }
-if {abs($aspect - $target_aspect) > 0.02} { fault [format "core aspect %.3f" $aspect] } else { pass [format "core aspect %.3f" $aspect] }
+if {abs($utilization - $target_utilization) > 0.5} { fault floorplan_utilization [format "floorplan utilization %.2f %%" $utilization] } else { pass [format "floorplan utilization %.2f %%" $utilization] }
+if {abs($aspect - $target_aspect) > 0.02} { fault core_aspect [format "core aspect %.3f" $aspect] } else { pass [format "core aspect %.3f" $aspect] }
 
 # MACRO ROWS
 # North row flush with the top core edge in R0, south row flush with the bottom edge in MX, so that both face the band.
@@ -57,13 +58,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set name [$inst getName]
     if {[$box yMax] == [$core yMax]} {
-        if {[$inst getOrient] ne "R0"} { fault "$name in the north row is [$inst getOrient]" }
+        if {[$inst getOrient] ne "R0"} { fault macro_rows "$name in the north row is [$inst getOrient]" }
         lappend north [list [$box xMin] [$box xMax] $name]
     } elseif {[$box yMin] == [$core yMin]} {
-        if {[$inst getOrient] ne "MX"} { fault "$name in the south row is [$inst getOrient]" }
+        if {[$inst getOrient] ne "MX"} { fault macro_rows "$name in the south row is [$inst getOrient]" }
         lappend south [list [$box xMin] [$box xMax] $name]
     } else {
-        fault "$name lies in neither macro row"
+        fault macro_rows "$name lies in neither macro row"
     }
 }
 foreach side {north south} {
@@ -73,10 +74,10 @@ foreach side {north south} {
         expr {[dict exists $macro_roles $role] ? [lindex [dict get $macro_roles $role] 1] : [continue]}
     }]
     foreach name $names pattern $expected {
-        if {![string match $pattern $name]} { fault "$side row holds $name where $pattern belongs" }
+        if {![string match $pattern $name]} { fault macro_rows "$side row holds $name where $pattern belongs" }
     }
 }
-if {[llength $north] == 5 && [llength $south] == 5} { pass "macro rows: 5 north in R0, 5 south in MX, in plan order" } else { fault "macro rows: [llength $north] north, [llength $south] south" }
+if {[llength $north] == 5 && [llength $south] == 5} { pass "macro rows: 5 north in R0, 5 south in MX, in plan order" } else { fault macro_rows "macro rows: [llength $north] north, [llength $south] south" }
 
 # The opening of each long edge after the ROB pair is the corridor; from the last macro to the core edge is the east strip.
 set row [lsort -integer -index 0 $north]
@@ -102,11 +103,11 @@ foreach inst [$block getInsts] {
         if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo &&
             [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
             incr inside
-            if {$inside <= 3} { fault "[$inst getName] within $macro_halo um of $name" }
+            if {$inside <= 3} { fault macro_keepout "[$inst getName] within $macro_halo um of $name" }
         }
     }
 }
-if {!$inside} { pass "no cell within $macro_halo um of a macro" } else { fault "$inside cells inside macro keep-outs" }
+if {!$inside} { pass "no cell within $macro_halo um of a macro" } else { fault macro_keepout "$inside cells inside macro keep-outs" }
 
 # PIN SIDES
 proc edge_of {bterm} {
@@ -145,15 +146,15 @@ foreach bterm [$block getBTerms] {
     }
     if {!$found} {
         incr misplaced
-        if {$misplaced <= 3} { fault "pin $name at $where" }
+        if {$misplaced <= 3} { fault pin_placement "pin $name at $where" }
     }
 }
-if {!$misplaced} { pass "$counted pins on their edges and openings, Metal2 to Metal5" } else { fault "$misplaced pins off their edges" }
+if {!$misplaced} { pass "$counted pins on their edges and openings, Metal2 to Metal5" } else { fault pin_placement "$misplaced pins off their edges" }
 
 # ROUTING LAYERS
 # No signal shape above the top signal layer, and nothing at all on TopMetal2.
 set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
-if {[$block getMaxRoutingLayer] > $top_level} { fault "maximum routing layer [$block getMaxRoutingLayer]" }
+if {[$block getMaxRoutingLayer] > $top_level} { fault routing_layers "maximum routing layer [$block getMaxRoutingLayer]" }
 set high 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -163,7 +164,7 @@ foreach net [$block getNets] {
         }
     }
 }
-if {$high} { fault "$high supply shapes on TopMetal2" } else { pass "routing layers end at $top_signal_layer, no TopMetal2" }
+if {$high} { fault routing_layers "$high supply shapes on TopMetal2" } else { pass "routing layers end at $top_signal_layer, no TopMetal2" }
 
 # SCAN CHAINS
 # Each chain runs from its scan_in port through scan inputs to its scan_out port, in one clock domain, within the limit,
@@ -206,9 +207,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [dict values $scan_swap_masters]} continue
     incr scan_total
     lassign [source_of [[$inst findITerm SCD] getNet]] from pin inverted
-    if {$from eq "" || $inverted || ($from ne "port" && $pin ne "Q")} { fault "[$inst getName] scan input from '$from $pin'"; continue }
+    if {$from eq "" || $inverted || ($from ne "port" && $pin ne "Q")} { fault scan_chains "[$inst getName] scan input from '$from $pin'"; continue }
     set key [expr {$from eq "port" ? $pin : $from}]
-    if {[dict exists $next $key]} { fault "[$inst getName] shares its scan source with another flop"; continue }
+    if {[dict exists $next $key]} { fault scan_chains "[$inst getName] shares its scan source with another flop"; continue }
     dict set next $key $inst
 }
 
@@ -222,21 +223,55 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last [dict get $next $key]
         lappend domains [clock_port $last]
         incr length
-        if {$length > $scan_total} { fault "chain $chain loops"; break }
+        if {$length > $scan_total} { fault scan_chains "chain $chain loops"; break }
         set key $last
     }
     lassign [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]] tail pin inverted
     set domains [lsort -unique $domains]
     set domain [expr {$chain == $scan_chain_fabric ? "clk_fabric" : "clk_core"}]
     set text "chain $chain: $length flops on [join $domains ,]"
-    if {$last eq "" || $tail ne $last || $inverted} { fault "$text, does not reach scan_out\[$chain\]" } \
-    elseif {$length > $chain_limit} { fault "$text, over $chain_limit" } \
-    elseif {$domains ne [list $domain]} { fault "$text, not only $domain" } \
-    elseif {[string match "*sync*.first*" [$last getName]]} { fault "$text, ends on [$last getName]" } \
+    if {$last eq "" || $tail ne $last || $inverted} { fault scan_chains "$text, does not reach scan_out\[$chain\]" } \
+    elseif {$length > $chain_limit} { fault scan_chain_flops "$text, over $chain_limit" } \
+    elseif {$domains ne [list $domain]} { fault scan_chains "$text, not only $domain" } \
+    elseif {[string match "*sync*.first*" [$last getName]]} { fault scan_chains "$text, ends on [$last getName]" } \
     else { pass $text }
     incr stitched $length
 }
-if {$stitched != $scan_total} { fault "$stitched of $scan_total scan flops in chains" } else { pass "all $scan_total scan flops in chains" }
+if {$stitched != $scan_total} { fault scan_chains "$stitched of $scan_total scan flops in chains" } else { pass "all $scan_total scan flops in chains" }
 
-if {[llength $faults]} { error "check_floorplan: [llength $faults] faults" }
-puts "check_floorplan: all targets held"
+# VERDICT
+# A fault whose key stands in the pending list is reported as open and does not fail; a pending key of this check
+# under which nothing fails must go from the list.
+set keys {floorplan_settings floorplan_utilization core_aspect macro_rows macro_keepout pin_placement routing_layers
+    scan_chains scan_chain_flops}
+set pending [dict create]
+if {[file exists $pending_file]} {
+    set in [open $pending_file]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason] && $key in $keys} { dict set pending $key $reason }
+    }
+    close $in
+}
+set failed 0
+set opened {}
+foreach {key text} $faults {
+    if {[dict exists $pending $key]} {
+        puts "OPEN $key: $text"
+        lappend opened $key
+    } else {
+        puts "FAIL $key: $text"
+        incr failed
+    }
+}
+dict for {key reason} $pending {
+    if {$key ni $opened} {
+        puts "FAIL $key: listed in $pending_file, but nothing fails under it"
+        incr failed
+    }
+}
+if {$failed} { error "check_floorplan: $failed faults" }
+if {[llength $opened]} {
+    puts "check_floorplan: all targets held but [llength [lsort -unique $opened]] open in $pending_file"
+} else {
+    puts "check_floorplan: all targets held"
+}

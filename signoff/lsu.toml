@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lsu/synth.v"
+def = "build/lsu/final.def"
+gds = "build/lsu/lsu.gds"
 
 [[mode]]
 name = "func"
