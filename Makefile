@@ -141,11 +141,16 @@ signoff:
 	exit $$status
 
 # CI
-# Sign-off's own early checks, the flow through scan stitching with its stage checks, equivalence of that netlist with
-# the RTL, the constraints on the stitched layout, and the floorplan targets on the detailed placement.
+# The testbench with its coverage and mutants, the four-state reset check, the flow through scan stitching with its
+# stage checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched
+# netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed
+# placement.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) reset_x
 	$(MAKE) scan_stitch
+	$(MAKE) scan_shift
+	$(MAKE) check_cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check
