@@ -429,7 +429,11 @@ The ten SRAMs take 807,700 um2: six 256x32 macros of 702.83 x 136.97 um and four
 419.95 x 136.97 um. The core is a 4:1 rectangle, long axis east-west, sized so that the
 synthesized cells and the macros fill 52 % of it at the floorplan. With A the synthesized cell
 area, the core is W x W/4 with W = sqrt(4 (A + 807,700) / 0.52). The planning estimate of
-560,000 um2 gives a core of about 3,240 x 810 um. The figure as built is in the runs record.
+560,000 um2 gives a core of about 3,240 x 810 um. As built, synthesis gives 894,633 um2 of cells
+(52,251 cells, 9,456 registers), so the core is 3,623.52 x 903.42 um (the row height of 3.78 um
+and the site width of 0.48 um round it, aspect 4.01) and the die, with a margin of 10.08 um east
+and west and 11.34 um north and south, 3,643.68 x 926.10 um. Each macro row leaves 675 um beside
+its 2,948 um of macros, shared 60 % to the corridor and 40 % to the east strip.
 
 The macros stand in two rows along the long edges with their pins facing the core, so each row
 is 3 x 702.83 + 2 x 419.95 = 2,948 um wide. The north row is placed as drawn (R0) and the south
@@ -488,3 +492,9 @@ core chains share the 9,370 core flops, about 1,340 each. The plan asked for at 
 a chain, which the eight scan ports cannot give at this flop count, so that target stays open. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
 synchronizers and forces the inferred clock gates open through their test enable with
 ``scan_en``. Shift runs both clocks at 25 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
