@@ -99,12 +99,13 @@ First review
      - The plan's SRAM setup and hold figures were below the kit's slow Liberty.
      - moderate
      - Budgets corrected (0.97 ns setup, 1.38 ns hold), hold cells counted in the estimate.
-     - timing at placement now, at the slow and fast corners after routing
+     - whole sign-off run: setup and hold met at the slow and fast corners in both modes
    * - R14
      - A default clock tree across 3.2 mm was estimated at 2.6 to 2.9 ns against 3.0 ns.
      - moderate
-     - The trunk is designed with placed buffers on a wide, double-spaced rule.
-     - insertion-delay and skew measurement after the clock tree (not built yet)
+     - A designed trunk was built and compared with one run of the tree builder, which balanced
+       the inferred clock gates at 1.8 to 1.9 ns and is used.
+     - clock report on the routed layout: 1.95 ns insertion delay, 0.16 ns skew at slow
    * - R15
      - A bus error and an uncorrectable drain-copy error in one cycle both needed the single
        store-error report.
@@ -157,7 +158,7 @@ A second reading of the plan found six more cases. Each was run as a directed te
      - No change. Port budgets count from the mean clock arrival at the registers, so the tree's
        insertion delay is not part of the output path. The base design is closed with the ECO's
        budgets on ``wb_*`` and ``axi_r*``/``axi_b*``.
-     - timing at placement with the ECO budgets
+     - whole sign-off run with the ECO budgets on ``wb_*`` and ``axi_r*``/``axi_b*``
    * - S5
      - A fabric reset that clears the held address and data while the core samples them could
        write a wrong region, and an asynchronously asserted reset of the other domain changes
