@@ -135,7 +135,7 @@ signoff:
 	status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) clock_check || status=1; \
-	$(MAKE) scan_shift || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
