@@ -11,6 +11,7 @@ lsu,exceptions,20
 lsu,hold_slack_ns,0.088275
 lsu,max_delays_ns,7.3
 lsu,period_ns,7.3
+lsu,power_mw,68.7777
 lsu,setup_slack_ns,0.049464
 lsu,synth_cells,52251
 lsu,timed_endpoints,48798

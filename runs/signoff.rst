@@ -28,18 +28,9 @@ Project checks
 Sign-off
 --------
 
-.. code-block:: text
+The first whole run passed every layout, timing and deck check, but failed gatesim, power, IR drop
+and mutants::
 
-    PASS  structure    7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  crossings    8 of 8 items passed
-    PASS  electrical   19 of 19 items passed
-    PASS  slack        42 of 42 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  lvs          11 of 11 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  antenna      1 of 1 items passed
     FAIL  gatesim      12 of 24 items passed
             fail final/test=workload: ... ERROR cycle 2: scan_out is 50, not tied low
     ERROR power        0 of 1 items passed
@@ -48,31 +39,75 @@ Sign-off
     FAIL  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught
 
-The layout passes every layout, timing and deck check that has run. The testbench checks that ``scan_out`` is low in
-every cycle, which holds for the RTL, where the outputs are tied low, but not for the stitched netlist, where each
-output follows its last flop. The interface document says the outputs are tied low only until the chains are
-stitched. Every test of the gate-level simulation on the final netlist fails on that line, and with it the workload
-that power and IR drop need, so neither power nor IR drop has been judged. The mutant score belongs to the testbench.
-These four items stand in ``signoff/pending``. They were added after the run had started, so its verdict reads
-``SIGNOFF FAIL lsu (not signed off): 25 passed; failed: mutants, gatesim, power, ir``; no whole run has been made with
-the rows in place. The run took 71 minutes, 68 of them in DRC with the extra rules.
+The testbench checked that ``scan_out`` is low in every cycle. That holds for the RTL, where the
+outputs are tied low, but not for the stitched netlist, where each output shows the last flop of
+its chain, so every gate-level test on the final netlist failed, and with it the workload that
+power and IR drop need. The interface document now leaves ``scan_out`` free outside shift mode and
+the testbench no longer checks it. The mutant survivors got directed checks (back-to-back forwarded
+loads over all thread pairs, a flip at every codeword position, the reset synchronizer's delay,
+the youngest match over the whole ring).
+
+The second whole run, on the same layout with the new testbench (``signoff run signoff/lsu.toml
+--record``, 74 minutes, 65 of them in DRC with the extra rules), passed::
+
+    PASS  gatesim      24 of 24 items passed, 373 s
+    PASS  power        4 of 4 items passed, 440 s
+    PASS  mutants      2 of 2 items passed, 442 s
+    PASS  ir           2 of 2 items passed, 534 s
+    PASS  rtl          7 of 7 items passed, 691 s
+    PASS  lvs          11 of 11 items passed, 715 s
+    PASS  drc          3 of 3 items passed, 3928 s
+    SIGNOFF PASS lsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - first run
+     - second run
    * - setup slack, slow corner
+     - +0.049 ns
      - +0.049 ns
    * - hold slack, fast corner
      - +0.088 ns
-   * - core area
-     - 3,273,560 um2
-   * - cell area
-     - 1,261,470 um2
+     - +0.088 ns
+   * - clock insertion delay (mean arrival), slow corner
+     - 1.84 ns
+     - 1.84 ns
+   * - clock skew
+     - 0.16 ns
+     - 0.16 ns
+   * - mutants caught, all modules / control logic
+     - 80 % / 100 %
+     - 96.7 % / 100 %
+   * - coverage, lines / branches
+     - 99.65 % / 99.15 %
+     - 99.65 % / 99.36 %
+   * - power on the workload, typical corner
+     - not judged
+     - 68.8 mW (clock 20.6 mW, SRAMs 9.7 mW)
+   * - static IR drop
+     - not judged
+     - 1.16 mV (0.10 %)
+   * - core area / cell area
+     - 3,273,560 / 1,261,470 um2
+     - unchanged
    * - wire length
      - 5,612,600 um
+     - unchanged
    * - cells at synthesis, as sign-off counts them
+     - 52,251
      - 52,251
 
 The figures are recorded in ``runs/signoff.csv``.
+
+What stays open or unchecked:
+
+- The scan chains hold 1,336 to 1,339 flops against the target of 1,000 (``signoff/pending``).
+- The IR drop is taken with the supply fed at every TopMetal1 strap, as the top level joins
+  them. It is the block's own share of the 3 % and leaves out the top's grid.
+- The setup margin of 0.049 ns at the slow corner is thin. Our own extraction reads about 0.3 ns
+  better than sign-off, so the next netlist change may miss again.
+- 329 of 31,251 compare points of the RTL check rest on 20,000 random cycles (SRAM data inputs
+  behind the encoders), not on a proof.
+- The stricter antenna deck for nets into the SRAMs was not run.
