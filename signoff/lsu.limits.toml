@@ -95,3 +95,8 @@ max = 5
 [[goal]]
 figure = "bench_read_beat_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 3368000
+max = 3381000
