@@ -37,7 +37,9 @@ read_rtl -top lsu -language 1364-2005 {*}$sources
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells sg13g2_slgcp_1
+# At most eight registers behind a gate, the Liberty fanout limit, so that layout builds no tree behind it and the gate's
+# clock pin arrives close to its registers' clock.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
