@@ -10,7 +10,7 @@ read_verilog $netlist
 link_design $top
 set block [ord::get_db_block]
 
-# CORE SIZE
+# OUTLINE
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,11 +22,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set core_llx $die_margin_x
 set core_lly $die_margin_y
 set core_urx [expr {$core_llx + $core_width}]

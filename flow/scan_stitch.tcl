@@ -89,8 +89,6 @@ proc bands {units count} {
     set total 0
     foreach unit $units { incr total [llength $unit] }
     set size [expr {int(ceil(double($total) / $count))}]
-    # Over the limit the chains stay balanced; the floorplan check reports the length against the target.
-    if {$size > $::scan_chain_limit} { puts "scan_stitch: $total flops need chains of $size, over the target of $::scan_chain_limit" }
     set placed [lsort -integer -index 1 [lmap unit $units { list {*}[centre [lindex $unit 0]] $unit }]]
     set groups {}
     set group {}

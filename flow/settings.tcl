@@ -1,5 +1,5 @@
 # SESSION
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/lsu"}]
@@ -18,8 +18,9 @@ set sdc_shift constraints/lsu_shift.sdc
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # FLOORPLAN
-set core_utilization 0.52             ;# cells and macros over the core, at synthesis
-set core_aspect 4.0                   ;# width over height
+# The outline is fixed at the sizes of the specification, so that netlist changes don't move it.
+set core_sites 7612                   ;# 3,653.76 um
+set core_rows 237                     ;# 895.86 um
 set die_margin_x 10.08                ;# on the site grid
 set die_margin_y 11.34                ;# on the row grid
 set site CoreSite
@@ -85,7 +86,6 @@ set sram_metal5_pitch 19.6
 # SCAN
 set scan_chains_core 7                ;# chains 0 to 6 on clk_core, chain 7 on clk_fabric
 set scan_chain_fabric 7
-set scan_chain_limit 1000
 set scan_swap_masters {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

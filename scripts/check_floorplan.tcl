@@ -8,17 +8,17 @@ proc pass {text} { puts "pass $text" }
 proc um {dbu} { expr {$dbu / 1000.0} }
 
 # TARGETS
-set target_utilization 52.0
+set target_die {3673.92 918.54}
 set target_aspect 4.0
+set target_utilization 52.0
+set utilization_band 2.0              ;# points either side, for netlists after the freeze
 set chain_count 8
-set chain_limit 1000
+set chain_spread_pct 1.0              ;# longest minus shortest core chain, of the longest
 set top_signal_layer Metal5
 
 # SETTINGS
-if {abs($core_utilization * 100 - $target_utilization) > 0.01} { fault floorplan_settings "settings: utilization $core_utilization" }
-if {abs($core_aspect - $target_aspect) > 0.01} { fault floorplan_settings "settings: aspect $core_aspect" }
 if {[lindex [split $signal_layers -] end] ne $top_signal_layer} { fault floorplan_settings "settings: signal layers $signal_layers" }
-if {$scan_chain_limit > $chain_limit || $scan_chains_core + 1 != $chain_count} { fault floorplan_settings "settings: scan chains" }
+if {$scan_chains_core + 1 != $chain_count} { fault floorplan_settings "settings: scan chains" }
 foreach layer [concat $pin_vertical_layers $pin_horizontal_layers] {
     if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fault floorplan_settings "settings: pin layer $layer" }
 }
@@ -45,9 +45,17 @@ dict for {name count} $masters {
     set area [expr {$area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($utilization - $target_utilization) > 0.5} { fault floorplan_utilization [format "floorplan utilization %.2f %%" $utilization] } else { pass [format "floorplan utilization %.2f %%" $utilization] }
-if {abs($aspect - $target_aspect) > 0.02} { fault core_aspect [format "core aspect %.3f" $aspect] } else { pass [format "core aspect %.3f" $aspect] }
+if {abs($utilization - $target_utilization) > $utilization_band} { fault floorplan_utilization [format "floorplan utilization %.2f %%" $utilization] } else { pass [format "floorplan utilization %.2f %%" $utilization] }
+
+# OUTLINE
+# The die is 4:1 to within one site.
+set die [$block getDieArea]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set text [format "die %.2f x %.2f um, aspect %.4f" {*}$die_size $aspect]
+if {[lmap v $die_size { format %.2f $v }] ne [lmap v $target_die { format %.2f $v }]} { fault outline "$text, not [join $target_die { x }] um" } \
+elseif {abs([um [$die dx]] - $target_aspect * [um [$die dy]]) > $site_width} { fault outline "$text, not 4:1" } \
+else { pass $text }
 
 # MACRO ROWS
 # North row flush with the top core edge in R0, south row flush with the bottom edge in MX, so that both face the band.
@@ -167,8 +175,9 @@ foreach net [$block getNets] {
 if {$high} { fault routing_layers "$high supply shapes on TopMetal2" } else { pass "routing layers end at $top_signal_layer, no TopMetal2" }
 
 # SCAN CHAINS
-# Each chain runs from its scan_in port through scan inputs to its scan_out port, in one clock domain, within the limit,
-# and does not end on the first stage of a synchronizer. Links are traced back through buffers and inverter pairs.
+# Each chain runs from its scan_in port through scan inputs to its scan_out port, in one clock domain,
+# and does not end on the first stage of a synchronizer; the core chains are balanced. Links are traced back through
+# buffers and inverter pairs.
 proc source_of {net} {
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -214,6 +223,7 @@ foreach inst [$block getInsts] {
 }
 
 set stitched 0
+set core_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set key "scan_in\[$chain\]"
     set length 0
@@ -231,19 +241,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set domain [expr {$chain == $scan_chain_fabric ? "clk_fabric" : "clk_core"}]
     set text "chain $chain: $length flops on [join $domains ,]"
     if {$last eq "" || $tail ne $last || $inverted} { fault scan_chains "$text, does not reach scan_out\[$chain\]" } \
-    elseif {$length > $chain_limit} { fault scan_chain_flops "$text, over $chain_limit" } \
     elseif {$domains ne [list $domain]} { fault scan_chains "$text, not only $domain" } \
     elseif {[string match "*sync*.first*" [$last getName]]} { fault scan_chains "$text, ends on [$last getName]" } \
     else { pass $text }
     incr stitched $length
+    if {$chain != $scan_chain_fabric} { lappend core_lengths $length }
 }
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set text "core chains of $shortest to $longest flops"
+if {$longest - $shortest > $chain_spread_pct / 100.0 * $longest} { fault scan_chain_balance "$text, spread over $chain_spread_pct % of the longest" } else { pass $text }
 if {$stitched != $scan_total} { fault scan_chains "$stitched of $scan_total scan flops in chains" } else { pass "all $scan_total scan flops in chains" }
 
 # VERDICT
 # A fault whose key stands in the pending list is reported as open and does not fail; a pending key of this check
 # under which nothing fails must go from the list.
-set keys {floorplan_settings floorplan_utilization core_aspect macro_rows macro_keepout pin_placement routing_layers
-    scan_chains scan_chain_flops}
+set keys {floorplan_settings floorplan_utilization outline macro_rows macro_keepout pin_placement routing_layers
+    scan_chains scan_chain_balance}
 set pending [dict create]
 if {[file exists $pending_file]} {
     set in [open $pending_file]

@@ -17,6 +17,6 @@ reset_x_rtl:
 reset_x_netlist: $(BUILD)/synth.v
 	scripts/reset_x.sh netlist $(BUILD)/synth.v $(CHECKS)/reset_x_netlist
 
-# Each check must reject a broken chain and an RTL without one control reset.
+# Each check must reject a broken chain, an unbalanced one and an RTL without one control reset.
 check_cases: $(BUILD)/6_scan_stitch.odb
-	tests/run_cases.sh $(BUILD)/6_scan_stitch.v $(SCAN_RECORD) $(CHECKS)/cases
+	PLACE_ROUTE="$(PLACE_ROUTE)" tests/run_cases.sh $(BUILD)/6_scan_stitch.v $(SCAN_RECORD) $(BUILD)/6_scan_stitch.odb $(CHECKS)/cases

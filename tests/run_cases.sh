@@ -1,8 +1,10 @@
 #!/bin/sh
-# Bad inputs that the scan shift and reset checks must reject: run_cases.sh NETLIST RECORD [FOLDER]
+# Bad inputs that the scan shift, reset and floorplan checks must reject: run_cases.sh NETLIST RECORD DATABASE [FOLDER]
+# PLACE_ROUTE names the place-and-route command.
 netlist=$1
 record=$2
-folder=${3:-build/checks/cases}
+database=$3
+folder=${4:-build/checks/cases}
 missed=0
 mkdir -p "$folder" || exit 1
 
@@ -32,6 +34,11 @@ expect no_netlist "^scan shift: FAIL, no netlist" scripts/scan_shift.sh "$folder
 # RESET
 tests/cases/reset_removed.sh "$folder/reset_removed" || missed=$((missed + 1))
 expect reset_removed "^axi_arvalid: wrong at" scripts/reset_x.sh rtl "$folder/reset_removed/lsu.f" "$folder/reset_removed/run"
+
+# SCAN CHAIN BALANCE
+CASE_SOURCE=$database CASE_TARGET=$folder/unbalanced.odb $PLACE_ROUTE tests/cases/scan_unbalance.tcl > "$folder/unbalance.log" 2>&1 \
+    || { echo "case unbalanced: no bad database, see $folder/unbalance.log"; missed=$((missed + 1)); }
+expect unbalanced "^FAIL scan_chain_balance: " env CHECK_DB=$folder/unbalanced.odb $PLACE_ROUTE scripts/check_floorplan.tcl
 
 if [ $missed -ne 0 ]; then
     echo "check cases: FAIL, $missed bad inputs not rejected"
