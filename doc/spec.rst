@@ -168,6 +168,9 @@ entries in that order. The entry at the head of the send order waits while:
 Each entry is one INCR burst from its lowest to its highest written doubleword, ``awsize`` 3, or
 for a single store one beat of the store's size at the store's address. ``wstrb`` of each beat
 is the set of bytes that the entry wrote in that doubleword (0 for a doubleword that it skipped).
+Data and strobes of each beat are read from the drain copy and corrected by its SEC-DED code. A
+word with an uncorrectable error goes out with no byte enabled and fails its entry. The strobes in
+the tags serve only the forwarding decision.
 An entry is freed when it is the oldest and complete.
 
 Reads and the tracker
@@ -337,7 +340,8 @@ more than the number of the edge that loads the register.
      - 5
      - at most 5
    * - read beat of the oldest load: R transfer into its port register at edge 0, ID match and
-       encode at edge 1, ROB write at edge 2, ROB read at edge 3, SRAM output register at edge 4,
+       encode at edge 1 (the check bits of the data are formed from both the port and the skid
+       register ahead of the match), ROB write at edge 2, ROB read at edge 3, SRAM output register at edge 4,
        check, align and sign extension into the writeback register at edge 5
      - 6
      - at most 6
@@ -426,14 +430,29 @@ Floorplan
 ---------
 
 The ten SRAMs take 807,700 um2: six 256x32 macros of 702.83 x 136.97 um and four 256x16 macros of
-419.95 x 136.97 um. The core is a 4:1 rectangle, long axis east-west, sized so that the
-synthesized cells and the macros fill 52 % of it at the floorplan. With A the synthesized cell
-area, the core is W x W/4 with W = sqrt(4 (A + 807,700) / 0.52). The planning estimate of
-560,000 um2 gives a core of about 3,240 x 810 um. As built, synthesis gives 894,633 um2 of cells
-(52,251 cells, 9,456 registers), so the core is 3,623.52 x 903.42 um (the row height of 3.78 um
-and the site width of 0.48 um round it, aspect 4.01) and the die, with a margin of 10.08 um east
-and west and 11.34 um north and south, 3,643.68 x 926.10 um. Each macro row leaves 675 um beside
-its 2,948 um of macros, shared 60 % to the corridor and 40 % to the east strip.
+419.95 x 136.97 um. The outline was sized at the RTL freeze so that the synthesized cells and the
+macros fill 52 % of the core at the floorplan. With A the synthesized cell area, that area is
+(A + 807,700) / 0.52. The planning estimate of 560,000 um2 gave a core of about 3,240 x 810 um.
+At the freeze synthesis gave 894,633 um2 of cells (52,251 cells, 9,456 registers), so the outline
+holds 3,374,400 um2.
+
+From the freeze on the outline is fixed by the numbers below, and the floorplan no longer derives
+it from the netlist. The die is the 4:1 rectangle (long axis east-west), to within one site. With
+a margin of 10.08 um east and west and 11.34 um north and south, the core is 4.08:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 3,653.76 x 895.86 um (7,612 sites of 0.48 um, 237 rows of 3.78 um)
+   * - die
+     - 3,673.92 x 918.54 um, 3,374,638 um2, aspect 3.9997
+   * - space beside each macro row
+     - 705.37 um, shared 60 % to the corridor and 40 % to the east strip
+
+Netlists after the freeze fill the core to within two points of 52 % at the floorplan.
 
 The macros stand in two rows along the long edges with their pins facing the core, so each row
 is 3 x 702.83 + 2 x 419.95 = 2,948 um wide. The north row is placed as drawn (R0) and the south
@@ -487,9 +506,10 @@ inputs at 3.65 ns of input delay, the ECO revision's budgets.
 Test
 ----
 
-Scan is full, with eight chains. Chain 7 holds the 86 ``clk_fabric`` flops, and the seven
-core chains share the 9,370 core flops, about 1,340 each. The plan asked for at most 1,000 flops
-a chain, which the eight scan ports cannot give at this flop count, so that target stays open. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+Scan is full, with eight chains on the eight scan ports. Chain 7 holds the ``clk_fabric`` flops,
+and the seven core chains share the core flops, balanced so that the longest exceeds the shortest
+by at most 1 % of the longest (about 1,340 flops each). No chain ends on a synchronizer's first
+stage. ``scan_mode`` bypasses the reset
 synchronizers and forces the inferred clock gates open through their test enable with
 ``scan_en``. Shift runs both clocks at 25 MHz.
 
@@ -498,3 +518,19 @@ RTL freeze
 
 The RTL is frozen at the commit that adds this section. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``wstrb`` comes from the drain copy, not from the tags
+     - review of the built design, case B1
+   * - check bits of the read data are formed at the port from the port and skid registers, the
+       descriptor's share after the ID match, and both candidate IDs are looked up before the
+       port's select
+     - the worst sign-off setup paths of the frozen layout ran from the R skid register through
+       the ID match and the whole (96,88) encode into the ROB write codeword
+

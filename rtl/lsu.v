@@ -365,7 +365,6 @@ module lsu #(
   wire [1:0]  drain_thread;
   wire [25:0] drain_block;
   wire [15:0] drain_mask;
-  wire [3:0]  drain_strb;
   wire        drain_device;
   wire [3:0]  drain_id;
   wire        drain_single;
@@ -423,7 +422,6 @@ module lsu #(
     .head_thread      (drain_thread),
     .head_block       (drain_block),
     .head_mask        (drain_mask),
-    .head_strb        (drain_strb),
     .head_device      (drain_device),
     .head_id          (drain_id),
     .head_single      (drain_single),
@@ -448,8 +446,11 @@ module lsu #(
   wire [10:0] rd_alloc_info;
   wire        r_valid;
   wire        r_ready;
-  wire [3:0]  r_id;
+  wire        r_from_skid;
+  wire [3:0]  r_skid_id;
+  wire [3:0]  r_port_id;
   wire [63:0] r_data;
+  wire [7:0]  r_check;
   wire [1:0]  r_resp;
   wire        r_last;
   wire        b_valid;
@@ -461,6 +462,7 @@ module lsu #(
   wire [1:0]  rbeat_thread;
   wire [5:0]  rbeat_slot;
   wire [63:0] rbeat_data;
+  wire [7:0]  rbeat_check;
   wire [23:0] rbeat_desc;
   wire        rbeat_error;
   wire        wr_error;
@@ -494,8 +496,11 @@ module lsu #(
     .send_id       (drain_id),
     .r_valid       (r_valid),
     .r_ready       (r_ready),
-    .r_id          (r_id),
+    .r_from_skid   (r_from_skid),
+    .r_skid_id     (r_skid_id),
+    .r_port_id     (r_port_id),
     .r_data        (r_data),
+    .r_check       (r_check),
     .r_resp        (r_resp),
     .r_last        (r_last),
     .b_valid       (b_valid),
@@ -507,6 +512,7 @@ module lsu #(
     .rbeat_thread  (rbeat_thread),
     .rbeat_slot    (rbeat_slot),
     .rbeat_data    (rbeat_data),
+    .rbeat_check   (rbeat_check),
     .rbeat_desc    (rbeat_desc),
     .rbeat_error   (rbeat_error),
     .wr_complete   (wr_complete),
@@ -620,9 +626,10 @@ module lsu #(
   wire        drn_rd_en;
   wire [7:0]  drn_rd_row;
   wire [63:0] drn_data;
+  wire [7:0]  drn_strb;
   wire        drn_uncorrectable;
 
-  // Coverage and strobes come from the tags, so the checked strobes of the copies are not read.
+  // Forwarding takes its coverage from the tags, so the forwarding copy's strobes are not read.
   /* verilator lint_off PINCONNECTEMPTY */
   lsu_sb_data u_sb_data (
     .clk               (clk_core),
@@ -639,7 +646,7 @@ module lsu #(
     .drn_rd_en         (drn_rd_en),
     .drn_rd_row        (drn_rd_row),
     .drn_data          (drn_data),
-    .drn_strb          (),
+    .drn_strb          (drn_strb),
     .drn_uncorrectable (drn_uncorrectable),
     .inj_armed         (inj_armed),
     .inj_array         (inj_array),
@@ -682,7 +689,6 @@ module lsu #(
     .head_thread           (drain_thread),
     .head_block            (drain_block),
     .head_mask             (drain_mask),
-    .head_strb             (drain_strb),
     .head_device           (drain_device),
     .head_id               (drain_id),
     .head_single           (drain_single),
@@ -694,6 +700,7 @@ module lsu #(
     .drn_rd_en             (drn_rd_en),
     .drn_rd_row            (drn_rd_row),
     .drn_data              (drn_data),
+    .drn_strb              (drn_strb),
     .drn_uncorrectable     (drn_uncorrectable),
     .aw_valid              (aw_valid),
     .aw_ready              (aw_ready),
@@ -779,6 +786,7 @@ module lsu #(
     .rbeat_thread     (rbeat_thread),
     .rbeat_slot       (rbeat_slot),
     .rbeat_data       (rbeat_data),
+    .rbeat_check      (rbeat_check),
     .rbeat_desc       (rbeat_desc),
     .rbeat_error      (rbeat_error),
     .res_next_valid   (res_next_valid),
@@ -859,8 +867,11 @@ module lsu #(
     .w_last      (w_last),
     .r_valid     (r_valid),
     .r_ready     (r_ready),
-    .r_id        (r_id),
+    .r_from_skid (r_from_skid),
+    .r_skid_id   (r_skid_id),
+    .r_port_id   (r_port_id),
     .r_data      (r_data),
+    .r_check     (r_check),
     .r_resp      (r_resp),
     .r_last      (r_last),
     .b_valid     (b_valid),

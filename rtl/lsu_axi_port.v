@@ -27,7 +27,10 @@ module lsu_axi_port (
 
   output wire        r_valid,
   input  wire        r_ready,
-  output wire [3:0]  r_id,
+  output wire        r_from_skid,
+  output wire [3:0]  r_skid_id,
+  output wire [3:0]  r_port_id,
+  output wire [7:0]  r_check,
   output wire [63:0] r_data,
   output wire [1:0]  r_resp,
   output wire        r_last,
@@ -188,7 +191,27 @@ module lsu_axi_port (
   wire r_port_next  = axi_rready || (r_port_live && !r_port_leave);
 
   assign r_valid = r_skid_valid || r_port_live;
-  assign {r_id, r_data, r_resp, r_last} = r_skid_valid ? r_skid : r_port;
+  assign {r_data, r_resp, r_last} = r_skid_valid ? r_skid[66:0] : r_port[66:0];
+
+  // The tracker looks up both candidate IDs and the reorder buffer's check bits of both candidate data words are
+  // formed ahead of the select, so that neither waits for it.
+  wire [7:0] r_skid_check;
+  wire [7:0] r_port_check;
+
+  assign r_from_skid = r_skid_valid;
+  assign r_skid_id = r_skid[70:67];
+  assign r_port_id = r_port[70:67];
+  assign r_check = r_skid_valid ? r_skid_check : r_port_check;
+
+  lsu_secded_enc88 u_skid_check (
+    .data  ({24'd0, r_skid[66:3]}),
+    .check (r_skid_check)
+  );
+
+  lsu_secded_enc88 u_port_check (
+    .data  ({24'd0, r_port[66:3]}),
+    .check (r_port_check)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,6 +16,7 @@ module lsu_rob (
   input  wire [1:0]  rbeat_thread,
   input  wire [5:0]  rbeat_slot,
   input  wire [63:0] rbeat_data,
+  input  wire [7:0]  rbeat_check,          // check bits of the data alone
   input  wire [23:0] rbeat_desc,
   input  wire        rbeat_error,
 
@@ -153,11 +154,20 @@ module lsu_rob (
   wire [7:0]  wr_row_next = res_claims_port ? {res_thread, res_slot} : {rbeat_thread, rbeat_slot};
   wire        wr_fault_next = res_claims_port ? res_fault : rbeat_error;
   wire        wr_last_next = !res_claims_port && rbeat_desc[18];
-  wire [7:0]  wr_check;
+  // The code is linear, so a beat's check bits are those of its data, formed at the port, plus those of its
+  // descriptor, which is known only after the ID match.
+  wire [7:0]  res_check;
+  wire [7:0]  desc_check;
+  wire [7:0]  wr_check = res_claims_port ? res_check : (rbeat_check ^ desc_check);
 
-  lsu_secded_enc88 u_enc (
-    .data  (wr_payload),
-    .check (wr_check)
+  lsu_secded_enc88 u_res_enc (
+    .data  ({res_desc, 32'd0, res_data}),
+    .check (res_check)
+  );
+
+  lsu_secded_enc88 u_desc_enc (
+    .data  ({rbeat_desc, 64'd0}),
+    .check (desc_check)
   );
 
   // Positions 96 to 127 shift out of the mask and flip nothing.

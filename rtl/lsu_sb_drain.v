@@ -11,7 +11,6 @@ module lsu_sb_drain (
   input  wire [1:0]  head_thread,
   input  wire [25:0] head_block,
   input  wire [15:0] head_mask,
-  input  wire [3:0]  head_strb,
   input  wire        head_device,
   input  wire [3:0]  head_id,
   input  wire        head_single,
@@ -25,6 +24,7 @@ module lsu_sb_drain (
   output wire        drn_rd_en,
   output wire [7:0]  drn_rd_row,
   input  wire [63:0] drn_data,
+  input  wire [7:0]  drn_strb,
   input  wire        drn_uncorrectable,
 
   // AW and W
@@ -118,9 +118,6 @@ module lsu_sb_drain (
     end
   end
 
-  // wstrb from the tags: each written word takes the entry's strobes
-  wire [7:0] beat_strb = {head_mask[2*dw+1] ? head_strb : 4'd0, head_mask[2*dw] ? head_strb : 4'd0};
-
   wire [2:0]  burst_len = last_dw - first_dw;
   wire [AWW-1:0] aw_new = {head_id,
                            head_single ? {head_block, head_low} : {head_block, first_dw, 3'b000},
@@ -130,12 +127,10 @@ module lsu_sb_drain (
 
   // READ PIPELINE
   // Beats follow the SRAM read two cycles behind; room for them in the queues is reserved at the read.
-  reg  [7:0]     p1_strb;
   reg            p1_last;
   reg            p1_read;
   reg  [1:0]     p1_thread;
   reg  [AWW-1:0] p1_aw;
-  reg  [7:0]     p2_strb;
   reg            p2_last;
   reg            p2_read;
   reg  [1:0]     p2_thread;
@@ -156,21 +151,21 @@ module lsu_sb_drain (
   end
 
   always @(posedge clk) begin
-    p1_strb <= beat_strb;
     p1_last <= last_beat;
     p1_read <= dw_mask[dw];
     p1_thread <= head_thread;
     p1_aw <= aw_new;
-    p2_strb <= p1_strb;
     p2_last <= p1_last;
     p2_read <= p1_read;
     p2_thread <= p1_thread;
     p2_aw <= p1_aw;
   end
 
-  // An uncorrectable word goes out with no byte enabled and fails its entry.
+  // Strobes come from the drain copy. A beat over an unwritten doubleword reads nothing and enables no byte, and an
+  // uncorrectable word goes out with no byte enabled and fails its entry.
   wire       fail = p2_valid & p2_read & drn_uncorrectable;
-  wire [72:0] w_new = {drn_data, fail ? 8'd0 : p2_strb, p2_last};
+  wire [7:0] beat_strb = (p2_read & ~fail) ? drn_strb : 8'd0;
+  wire [72:0] w_new = {drn_data, beat_strb, p2_last};
 
   // W QUEUE
   reg  [72:0] w_q0;

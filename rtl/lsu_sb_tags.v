@@ -51,7 +51,6 @@ module lsu_sb_tags #(
   output wire [1:0]   head_thread,
   output wire [25:0]  head_block,
   output wire [15:0]  head_mask,
-  output wire [3:0]   head_strb,
   output wire         head_device,
   output wire [3:0]   head_id,
   output wire         head_single,
@@ -273,7 +272,6 @@ module lsu_sb_tags #(
   assign head_thread = thread_q[2*head +: 2];
   assign head_block = block_q[26*head +: 26];
   assign head_mask = mask_q[16*head +: 16];
-  assign head_strb = strb_q[4*head +: 4];
   assign head_device = device_q[head];
   assign head_id = id_q[4*head +: 4];
   assign head_single = single_q[head];

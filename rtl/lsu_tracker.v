@@ -36,8 +36,11 @@ module lsu_tracker (
   // R and B port registers
   input  wire         r_valid,
   output wire         r_ready,
-  input  wire [3:0]   r_id,
+  input  wire         r_from_skid,
+  input  wire [3:0]   r_skid_id,
+  input  wire [3:0]   r_port_id,
   input  wire [63:0]  r_data,
+  input  wire [7:0]   r_check,
   // Bit 1 of a response marks SLVERR and DECERR alike.
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [1:0]   r_resp,
@@ -56,6 +59,7 @@ module lsu_tracker (
   output wire [1:0]   rbeat_thread,
   output wire [5:0]   rbeat_slot,
   output wire [63:0]  rbeat_data,
+  output wire [7:0]   rbeat_check,
   output wire [23:0]  rbeat_desc,
   output wire         rbeat_error,
 
@@ -90,8 +94,13 @@ module lsu_tracker (
   reg  [31:0]  wnext_valid;
 
   // R MATCH
-  wire [4:0]  r_entry = rhead_ptr[5*r_id +: 5];
-  wire        r_hit = r_valid & rlist[r_id];
+  // Both candidate IDs are looked up before the port's select, which then picks the entry.
+  wire [3:0]  r_id = r_from_skid ? r_skid_id : r_port_id;
+  wire [4:0]  r_skid_entry = rhead_ptr[5*r_skid_id +: 5];
+  wire [4:0]  r_port_entry = rhead_ptr[5*r_port_id +: 5];
+  wire [4:0]  r_entry = r_from_skid ? r_skid_entry : r_port_entry;
+  wire        r_listed = r_from_skid ? rlist[r_skid_id] : rlist[r_port_id];
+  wire        r_hit = r_valid & r_listed;
   wire        r_take = r_hit & rbeat_ready;
   wire        r_free = r_take & r_last;
   wire [31:0] r_sel = 32'd1 << r_entry;
@@ -107,6 +116,7 @@ module lsu_tracker (
   assign rbeat_thread = rthread_q[2*r_entry +: 2];
   assign rbeat_slot = sel_slot;
   assign rbeat_data = r_data;
+  assign rbeat_check = r_check;
   assign rbeat_error = r_resp[1];
   assign rd_free = r_free;
   assign rd_free_entry = r_entry;
