@@ -67,7 +67,7 @@
       "+test=forward",
       "+test=ordering",
       "+test=regions",
-      "+test=ecc",
+      "+test=ecc,strobes",
       "+test=pushpop",
       "+test=reset_core",
       "+test=reset_fabric",

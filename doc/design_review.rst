@@ -174,3 +174,29 @@ A second reading of the plan found six more cases. Each was run as a directed te
      - ``wb_stores_pending`` rises at the edge that accepts the store and covers the skid buffer
        and issue.
      - ``ordering`` (store behind a stalled load)
+
+Review of the built design
+--------------------------
+
+A reading of the frozen RTL against the requirements and the mutant results found one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Both store-buffer copies held strobes under their SEC-DED code, but drain took ``wstrb`` from
+       the tags and nothing read the stored strobes. A wrong strobe written into the copies (a row
+       that merges with the previous row's strobes when it should not) left every port unchanged,
+       so the requirement that the strobes live in both copies was unchecked, and a mutant of the
+       written strobes survived.
+     - moderate
+     - Drain sends the strobes read from the drain copy, corrected by its code and forced to zero
+       on an uncorrectable error. The flops that carried the tag strobes to W are gone; the tags
+       keep their strobes for the forwarding decision.
+     - ``strobes``, in the run ``ecc,strobes`` (fails with the row merge forced on)

@@ -281,6 +281,8 @@ module lsu_tb;
   int aw_log_id[$];
   bit [31:0] aw_log_address[$];
   longint aw_log_cycle[$];
+  longint w_beats;
+  bit strobe_seen[256];          // wstrb values seen on W transfers
 
   // previous cycle, for valid-held checks
   bit aw_held, w_held, ar_held;
@@ -419,6 +421,8 @@ module lsu_tb;
       fail("W changed or dropped before wready");
     if (axi_wvalid && axi_wready) begin
       scoreboard.on_w(axi_wdata, axi_wstrb, axi_wlast, cyc);
+      w_beats++;
+      strobe_seen[axi_wstrb] = 1;
       w_fifo_data.push_back(axi_wdata);
       w_fifo_strobe.push_back(axi_wstrb);
       w_fifo_last.push_back(axi_wlast);

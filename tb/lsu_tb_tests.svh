@@ -871,6 +871,124 @@
       memory_check("ecc");
     endtask
 
+    // STROBES
+    // Drain sends the strobes of the drain copy, so a row written with lanes of the row before it
+    // shows on W. Each case writes a row right after one with other lanes, and the model checks the
+    // strobe of every W beat.
+    task expect_beats(string what, longint first_beat, int count);
+      expect_value($sformatf("%s: W beats", what), w_beats - first_beat, count);
+    endtask
+
+    function int push_beats(bit [31:0] top, int count);
+      bit [31:0] low = top - 4 * count;
+      return int'((top - 4) >> 3) - int'(low >> 3) + 1;
+    endfunction
+
+    task test_strobes();
+      bit [1:0] sizes[14] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2};
+      int offsets[14] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 2, 4, 6, 0, 4};
+      longint beats_before;
+      int expected;
+      int pair = 0;
+      bus_default();
+      b_latency_min = 2;
+      b_latency_max = 6;
+      strobe_seen = '{default: 0};
+
+      // Every row of the ring is first written with all lanes, so that a skipped doubleword has
+      // stale strobes to show.
+      beats_before = w_beats;
+      for (int i = 0; i < SB_ENTRIES; i++)
+        push_frame(3, stack_area(3) + 32'h800 + 32'h40 * (i + 1), 16);
+      quiesce("full rows");
+      expect_beats("full rows", beats_before, 8 * SB_ENTRIES);
+
+      // every lane pattern right after every other, same thread and other threads
+      beats_before = w_beats;
+      for (int first = 0; first < 14; first++)
+        for (int second = 0; second < 14; second++) begin
+          bit [1:0] thread = 2'(pair % 4);
+          bit [1:0] other = 2'(thread + (first + second) % 4);
+          if (first == 7) begin
+            aw_ready_pct = 70;
+            w_ready_pct = 60;
+          end
+          store(thread, sizes[first], data_area(thread) + 32'h40 * (pair % 32) + 8 * (pair % 8) + offsets[first],
+                {$urandom, $urandom});
+          store(other, sizes[second], data_area(other) + 32'h800 + 32'h40 * (pair % 32) + 8 * (second % 8) + offsets[second],
+                {$urandom, $urandom});
+          pair++;
+        end
+      quiesce("lane pairs");
+      expect_beats("lane pairs", beats_before, 2 * pair);
+      foreach (sizes[i])
+        if (!strobe_seen[8'((1 << (1 << sizes[i])) - 1) << offsets[i]])
+          fail($sformatf("lane pairs: no W beat with the strobes of size %0d at lane %0d", sizes[i], offsets[i]));
+
+      // push frames of single and paired words after a byte of another thread, both directions
+      beats_before = w_beats;
+      expected = 0;
+      for (int t = 0; t < 4; t++)
+        for (int v = 0; v < 4; v++) begin
+          bit [31:0] top = stack_area(2'(t)) + 32'h1000 + 32'h80 * v + 4 * (t + v);
+          int count = 2 * v + 3;
+          bit [1:0] other = 2'(t + 1 + v % 3);
+          store(other, 0, data_area(other) + 32'hc00 + 32'h40 * v + 8 * t + (3 * t + v) % 8, {$urandom, $urandom});
+          push_frame(2'(t), top, count, 1'(v >> 1), 1'(v), 1);
+          expected += 1 + push_beats(top, count);
+        end
+      quiesce("push frames");
+      expect_beats("push frames", beats_before, expected);
+
+      // skipped doublewords drain with no byte enabled
+      aw_ready_pct = 100;
+      w_ready_pct = 100;
+      beats_before = w_beats;
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] block = stack_area(2'(t)) + 32'h1400 + 32'h80 * t;
+        push_beat(2'(t), 2, block, {$urandom, $urandom}, 0);
+        push_beat(2'(t), 3, block + 32'h18, {$urandom, $urandom}, 0);
+        push_beat(2'(t), 2, block + 32'h2c, {$urandom, $urandom}, 1);
+        push_beat(2'(t), 2, block + 32'h7c, {$urandom, $urandom}, 0);
+        push_beat(2'(t), 2, block + 32'h44, {$urandom, $urandom}, 1);
+      end
+      quiesce("skipped doublewords");
+      expect_beats("skipped doublewords", beats_before, 4 * (6 + 8));
+      if (!strobe_seen[8'h00] || !strobe_seen[8'h0f] || !strobe_seen[8'hf0] || !strobe_seen[8'hff])
+        fail("skipped doublewords: a strobe value of 00, 0f, f0 or ff never went out");
+
+      // a store of another thread closes the open push, and its next beat opens a new entry
+      beats_before = w_beats;
+      push_beat(2, 2, stack_area(2) + 32'h1804, {$urandom, $urandom}, 0);
+      store(3, 0, data_area(3) + 32'h7c1, {$urandom, $urandom});
+      push_beat(2, 2, stack_area(2) + 32'h1808, {$urandom, $urandom}, 0);
+      push_beat(2, 2, stack_area(2) + 32'h180c, {$urandom, $urandom}, 1);
+      quiesce("push closed by a store");
+      expect_beats("push closed by a store", beats_before, 3);
+
+      // one flip in the strobes of the drain copy is corrected, two fail the beat
+      beats_before = w_beats;
+      for (int k = 0; k < 8; k++) begin
+        bit [1:0] thread = 2'(k % 4);
+        bit [31:0] row = data_area(thread) + 32'he00 + 32'h40 * k;
+        inject(ARRAY_DRN, 64 + k);
+        store(thread, 0, row + (k + 3) % 8, {$urandom, $urandom});
+        quiesce("strobe bit added");
+        inject(ARRAY_DRN, 64 + k);
+        store(thread, 1, row + 8 + (k & 6), {$urandom, $urandom});
+        quiesce("strobe bit removed");
+      end
+      inject(ARRAY_DRN, 66, 69);
+      store(0, 2, data_area(0) + 32'hf00, {$urandom, $urandom});
+      quiesce("two strobe bits");
+      inject(ARRAY_DRN, 20, 71);
+      store(1, 1, data_area(1) + 32'hf0a, {$urandom, $urandom});
+      quiesce("a data bit and a strobe bit");
+      expect_beats("strobe bits", beats_before, 18);
+      check_counters();
+      memory_check("strobes");
+    endtask
+
     // PUSH AND POP
     task test_pushpop();
       program_regions();
@@ -1264,8 +1382,21 @@
       memory_check("random");
     endtask
 
+    // A list of names separated by commas runs the tests in turn.
     task run_test();
-      case (test_name)
+      string names[$];
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i])
+        run_one(names[i]);
+    endtask
+
+    task run_one(string name);
+      case (name)
         "workload": test_workload();
         "latency": test_latency();
         "forward": test_forward();
@@ -1277,7 +1408,8 @@
         "reset_fabric": test_reset_fabric();
         "reset_both": test_reset_both();
         "random": test_random();
-        default: fail($sformatf("no test named %s", test_name));
+        "strobes": test_strobes();
+        default: fail($sformatf("no test named %s", name));
       endcase
       quiesce("end of test");
     endtask
