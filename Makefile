@@ -32,10 +32,10 @@ INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON) constraints/lsu_func.s
 INPUTS_place_detail := flow/place_detail.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/6_scan_stitch.odb
 SDC_BOTH := constraints/lsu_func.sdc constraints/lsu_shift.sdc
 INPUTS_clock_tree := flow/clock_tree.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/7_place_detail.odb
-INPUTS_repair_tree := flow/repair_tree.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
-INPUTS_route_global := flow/route_global.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
+INPUTS_repair_tree := flow/repair_tree.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
+INPUTS_route_global := flow/route_global.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
 INPUTS_route_detail := flow/route_detail.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/10_route_global.odb
-INPUTS_route_repair := flow/route_repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
+INPUTS_route_repair := flow/route_repair.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
 INPUTS_final := flow/final.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/12_route_repair.odb
 
 # SYNTHESIS

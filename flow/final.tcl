@@ -18,6 +18,8 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 
 # EXTRACTION
+# final.spef is nominal and serves the typical corner and the hand-off; final_slow.spef and final_fast.spef are the
+# corner copies that the scenes are timed with.
 extract_layout $build_dir/final.spef
 
 # REPORTS

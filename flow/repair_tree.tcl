@@ -16,6 +16,7 @@ foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $
 # hold time at the slow corner reaches 1.38 ns.
 estimate_parasitics -placement
 repair_design -case_ports
+source $repair_hook
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose

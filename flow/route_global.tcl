@@ -20,6 +20,7 @@ report_scenes
 
 # REPAIR ON ROUTES
 repair_design -case_ports
+source $repair_hook
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose

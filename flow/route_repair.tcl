@@ -22,6 +22,7 @@ report_scenes
 # ECO
 remove_fillers
 global_route -start_incremental
+source $repair_hook
 repair_timing -setup -hold -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental

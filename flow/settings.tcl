@@ -118,7 +118,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_ndr half                      ;# double spacing on the upper half of the levels
 
 # REPAIR BEHIND THE TREE
-set setup_margin 0.30                 ;# room for routing and for the maximum RC at sign-off
+# Tool settings for every timing repair.
+set repair_hook tools/repair.tcl
+set setup_margin 0.20                 ;# room for routing; estimates carry the corner capacitance
 set hold_margin 0.10                  ;# SRAM inputs
 
 # ROUTING
@@ -131,7 +133,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform/IHP_rcx_patterns.rules
 # Resistance of one cut, ohm, as the technology LEF gives it; the platform's estimate values take a tenth of it.
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set routed_setup_margin 0.30          ;# sign-off's maximum RC at the slow corner
+# Capacitance of each corner over the nominal rules, as sign-off takes it: maximum RC at slow, minimum at fast, with
+# the resistance left nominal.
+set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
+set routed_setup_margin 0.20          ;# the sign-off target for the ECO's room; extraction carries the corner capacitance
 set routed_hold_margin 0.05
 
 # SESSION PROCS
@@ -165,34 +170,78 @@ proc load_scenes {} {
     set_wire_values
 }
 
-# Wire values of the platform for estimates, with the vias at the resistance that extraction and sign-off use.
+# Corner of a scene by the end of its name. The one scene of load_timing is the slow corner.
+proc scene_corner {scene} {
+    if {$scene eq "default"} { return slow }
+    set corner [lindex [split $scene _] end]
+    if {![dict exists $::corner_capacitance $corner]} { error "scene $scene names no corner of corner_capacitance" }
+    return $corner
+}
+
+# Wire values of the platform for estimates, with the capacitance of each scene at its corner and the vias at the
+# resistance that extraction and sign-off use. The platform script is read line by line to scale its values.
 proc set_wire_values {} {
-    source $::platform/setRC.tcl
-    foreach {layer ohms} $::via_resistance {
-        if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+    set file [open $::platform/setRC.tcl]
+    set commands [lsearch -all -inline -regexp [split [read $file] \n] {^set_(layer|wire)_rc }]
+    close $file
+    if {![llength $commands]} { error "no wire values in $::platform/setRC.tcl" }
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set scale [dict get $::corner_capacitance [scene_corner $name]]
+        foreach command $commands {
+            set at [lsearch -exact $command -capacitance]
+            if {$at >= 0} { lset command $at+1 [expr {[lindex $command $at+1] * $scale}] }
+            {*}$command -corner $name
+        }
+        foreach {layer ohms} $::via_resistance {
+            if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $name }
+        }
     }
 }
 
-# Extraction with the platform's rules and the vias at the LEF's resistance.
+# One extraction with the platform's rules and the vias at the LEF's resistance. The nominal SPEF is the typical
+# corner's, and a copy beside it for each of slow and fast scales every capacitance by its C_UNIT line, as sign-off's
+# files do. Each scene then reads the file of its corner.
 proc extract_layout {spef} {
     foreach {layer ohms} $::via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
     extract_parasitics -ext_model_file $::rc_rules
     write_spef $spef
-    read_spef $spef
+    set files [dict create typical $spef]
+    foreach corner {slow fast} {
+        dict set files $corner [file rootname $spef]_$corner.spef
+        write_scaled_spef $spef [dict get $files $corner] [dict get $::corner_capacitance $corner]
+    }
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        read_spef -corner $name [dict get $files [scene_corner $name]]
+    }
+}
+
+proc write_scaled_spef {source target scale} {
+    set in [open $source]
+    set out [open $target w]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            fcopy $in $out
+            close $in
+            close $out
+            return
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    error "$source has no C_UNIT line"
 }
 
 # Worst setup and hold slack of every scene, one line each.
 proc report_scenes {} {
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
-        set line $scene
-        foreach delay {max min} {
-            utl::teeStringBegin
-            report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end
-            set text [utl::teeStringEnd]
-            set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
-            append line [format "  %s %.3f" [expr {$delay eq "max" ? "setup" : "hold"}] [tcl::mathfunc::min {*}$slacks]]
-        }
-        puts "scene $line"
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set setup [worst_slack -max -scene $name]
+        set hold [worst_slack -min -scene $name]
+        puts [format "scene %-10s setup %7.3f  hold %7.3f" $name $setup $hold]
     }
 }
 

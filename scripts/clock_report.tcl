@@ -27,8 +27,12 @@ set_wire_values
 # PARASITICS
 # Extracted wires of the final layout where they exist, else the placement estimate, and the report says which.
 if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
-    read_spef $spef
-    set wires "extracted ($spef)"
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set corner [scene_corner $name]
+        read_spef -corner $name [expr {$corner eq "typical" ? $spef : "[file rootname $spef]_$corner.spef"}]
+    }
+    set wires "extracted ($spef and its corner copies)"
 } else {
     estimate_parasitics -placement
     set wires "estimated from placement"
