@@ -2,14 +2,17 @@ TOP := lsu
 BUILD := build/lsu
 RTL := $(shell cat rtl/lsu.f)
 CONFIG := signoff/lsu.toml
+ECO_CONFIG := signoff/lsu_eco.toml
 export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
-	image equiv early check clock_check signoff ci clean FORCE
+	image equiv early check clock_check eco_clock_check signoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -126,18 +129,27 @@ clock_check: $(BUILD)/final.odb
 	$(PLACE_ROUTE) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
 	    sed -n '/^clock clk_core/,$$p' $(BUILD)/logs/clock_report.log; exit $$status
 
+eco_clock_check: $(ECO_BUILD)/final.odb
+	env FLOW_BUILD=$(ECO_BUILD) $(PLACE_ROUTE) scripts/clock_report.tcl > $(ECO_BUILD)/logs/clock_report.log 2>&1; status=$$?; \
+	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
+
 # SIGN-OFF
-# The whole flow to GDS, then the project's own checks and sign-off. Every step runs even when one before it fails, and
-# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The base flow to GDS and the ECO on its routed layout, the hand-off views of both, then the project's own checks and
+# sign-off of each revision. Every step runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
 	status=0; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) clock_check || status=1; \
+	$(MAKE) eco_clock_check || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # CI
@@ -151,6 +163,7 @@ ci:
 	$(MAKE) scan_stitch
 	$(MAKE) scan_shift
 	$(MAKE) check_cases
+	$(MAKE) eco_cases
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check

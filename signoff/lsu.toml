@@ -20,6 +20,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+[[rebuilt]]
+committed = "doc/pins_base.csv"
+built = "build/lsu/handoff/lsu_pins.csv"
+
 [[allow]]
 what = "constant_output"
 names = ["axi_awburst", "axi_arburst", "axi_awlock", "axi_arlock", "axi_awprot", "axi_arprot"]
