@@ -477,6 +477,32 @@ row mirrored (MX).
   south edge at the south corridor. R and B pins are on the south edge at the east strip, so that
   the ECO revision's move to the east edge is short. AHB-Lite, clocks, resets and scan are on the
   west edge.
+- In the ECO revision the 81 R and B pins move to the east edge, where the bus bridge will sit, on
+  Metal3 at a pitch of six tracks. Each pin faces the mean height of the registers behind it, since
+  the R data runs from its port registers in the south-east west into the tracker and the ROB. The
+  73 R pins lie at y 158 to 391 um and the 8 B pins at y 579 to 597 um. Every other pin, the macros
+  and the tree stay, and the R and B port registers keep their places and leaves (their paths keep
+  over 1 ns of setup slack at the new pins), so the tree needs no prepared leaves for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - base revision
+     - ECO revision
+   * - ``req_*``, ``wb_*``
+     - north edge at the corridor
+     - unchanged
+   * - ``axi_aw*``, ``axi_w*``, ``axi_ar*``
+     - south edge at the corridor
+     - unchanged
+   * - ``axi_r*`` (73), ``axi_b*`` (8)
+     - south edge at the east strip, x 3,397 to 3,647 um, Metal2 and Metal4
+     - east edge, y 158 to 597 um, Metal3
+   * - ``ahb_*``, clocks, resets, scan
+     - west edge
+     - unchanged
+
 - The macros block Metal1 to Metal4. Port buses reach the band only through the corridors and the
   east strip, and Metal5 runs east-west over the rows.
 
