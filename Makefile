@@ -12,7 +12,7 @@ include eco/eco.mk
 include flow/handoff.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
-	image equiv early check clock_check eco_clock_check signoff ci clean FORCE
+	image equiv early check clock_check eco_clock_check insertion_delay eco_insertion_delay signoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -128,6 +128,16 @@ check: $(BUILD)/7_place_detail.odb
 clock_check: $(BUILD)/final.odb
 	$(PLACE_ROUTE) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
 	    sed -n '/^clock clk_core/,$$p' $(BUILD)/logs/clock_report.log; exit $$status
+
+# Mean, least and greatest clock arrival at the registers of each clock and corner, for the integration notes.
+insertion_delay: $(BUILD)/final.odb
+	$(PLACE_ROUTE) scripts/insertion_delay.tcl > $(BUILD)/logs/insertion_delay.log 2>&1 || { tail -20 $(BUILD)/logs/insertion_delay.log; exit 1; }
+	@sed -n '/^clock  *corner/,$$p' $(BUILD)/logs/insertion_delay.log
+
+eco_insertion_delay: $(ECO_BUILD)/final.odb
+	env FLOW_BUILD=$(ECO_BUILD) $(PLACE_ROUTE) scripts/insertion_delay.tcl > $(ECO_BUILD)/logs/insertion_delay.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/insertion_delay.log; exit 1; }
+	@sed -n '/^clock  *corner/,$$p' $(ECO_BUILD)/logs/insertion_delay.log
 
 eco_clock_check: $(ECO_BUILD)/final.odb
 	env FLOW_BUILD=$(ECO_BUILD) $(PLACE_ROUTE) scripts/clock_report.tcl > $(ECO_BUILD)/logs/clock_report.log 2>&1; status=$$?; \

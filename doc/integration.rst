@@ -1,0 +1,422 @@
+Integration of the load-store unit
+==================================
+
+The ``lsu`` block is hardened flat in IHP SG13G2 and handed over in two revisions. Both have the same netlist,
+placement and clock tree, and differ only in the place of the 81 AXI R and B pins. These sit on the south edge in the
+base revision and on the east edge in the ECO revision, which serves the top level once the bus bridge moves east.
+Ports and their behaviour are given in the interface document (*Interface of the load-store unit*), and the floorplan
+and clocking in the specification (*Load-store unit specification*, Floorplan and Clocking).
+
+Each revision's views are in the ``handoff`` folder of its build (``build/lsu`` and ``build/lsu_eco``), made by
+``make handoff`` after ``make gds`` and ``make eco``. We measured the figures below on the base layout of commit
+3ebfb3e, whose views are in ``build/lsu/handoff``, and on the ECO layout made from it, unless a figure names another
+run.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 3,673.92 x 918.54 um (3,374,638 um2), aspect 3.9997, long axis east-west
+   * - core
+     - 3,653.76 x 895.86 um, 10.08 um inside the die east and west and 11.34 um north and south
+   * - abstract
+     - ``CLASS BLOCK``, origin at the lower-left corner of the die
+
+The pipeline lies to the north and the bus bridge to the south. Pin centres lie 0.36 um inside the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - base revision
+     - ECO revision
+   * - ``req_*``
+     - 115
+     - north, x 1,430.40 to 1,541.76 um, Metal2 and Metal4
+     - unchanged
+   * - ``wb_*``
+     - 88
+     - north, x 1,148.16 to 1,536.96 um, Metal2 and Metal4
+     - unchanged
+   * - ``axi_aw*``, ``axi_w*``, ``axi_ar*``
+     - 193
+     - south, x 1,232.64 to 1,541.76 um, Metal2 and Metal4
+     - unchanged
+   * - ``axi_r*``
+     - 73
+     - south, x 3,397.44 to 3,647.04 um, Metal2 and Metal4
+     - east, y 158.34 to 391.44 um, Metal3
+   * - ``axi_b*``
+     - 8
+     - south, x 3,432.00 to 3,647.04 um, Metal2 and Metal4
+     - east, y 579.18 to 596.82 um, Metal3
+   * - ``ahb_*``
+     - 86
+     - west, y 477.12 to 760.20 um, Metal3
+     - unchanged
+   * - ``clk_core``, ``clk_fabric``
+     - 2
+     - west, y 454.44 and 554.40 um, Metal3
+     - unchanged
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - 2
+     - west, y 588.00 and 594.72 um, Metal3
+     - unchanged
+   * - ``scan_*``
+     - 18
+     - west, y 159.60 to 757.68 um, Metal3
+     - unchanged
+
+The ECO revision moves exactly these 81 pins: the inputs ``axi_rvalid``, ``axi_rid``, ``axi_rdata``, ``axi_rresp``,
+``axi_rlast``, ``axi_bvalid``, ``axi_bid`` and ``axi_bresp`` (79 pins), and the outputs ``axi_rready`` and
+``axi_bready``. On the east edge they stand six Metal3 tracks (2.52 um) apart, each facing the registers behind it.
+The other 504 pins have the same layer and place in both pin files, and sign-off's frozen check holds their shapes
+equal to the base's.
+
+Each hand-off folder holds the revision's pin placement as ``lsu_pins.csv``, one line per signal pin with its
+direction, layer, edge and the centre of its shape in um from the die origin. The supply pins are not listed. The
+repository keeps a copy of each revision's file (*lsu pin placement*, base and ECO), and sign-off fails a revision whose
+rebuilt file differs from its copy.
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the block's registers, not from the clock port. At each
+corner the constraints pick a reference register whose clock arrives near the mean, and give every delay against its
+clock pin. The block's clock insertion delay is therefore outside every budget, as long as the top clocks its own
+registers on these paths at the block's mean arrival (see below). The base revision is already closed with the ECO's
+budgets on ``wb_*`` and on the R and B inputs, so both revisions meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - base, max (ns)
+     - ECO, max (ns)
+   * - ``req_*`` inputs, ``req_ready``
+     - ``clk_core``
+     - 2.9
+     - 2.9
+   * - ``wb_*`` outputs
+     - ``clk_core``
+     - 2.9, closed at 3.8
+     - 3.8
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - ``clk_core``
+     - 3.3
+     - 3.3
+   * - ``axi_r*``, ``axi_b*`` inputs
+     - ``clk_core``
+     - 3.3, closed at 3.65
+     - 3.65
+   * - AXI outputs, ``axi_rready`` and ``axi_bready`` included
+     - ``clk_core``
+     - 3.3
+     - 3.3
+   * - ``ahb_*``
+     - ``clk_fabric``
+     - 10.0
+     - 10.0
+   * - ``rst_core_n``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk_core``
+     - 2.9
+     - 2.9
+   * - ``rst_fabric_n``, ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_fabric``
+     - 2.9
+     - 2.9
+
+Every minimum delay is 0 ns. The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. In
+scan shift every port has 10 ns of a 40 ns period.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+We measured the clock arrival at every register clock pin (9,374 on ``clk_core`` and 86 on ``clk_fabric``, without
+clock gates and SRAMs), at each corner with that corner's SPEF, using ``scripts/insertion_delay.tcl`` (run as
+``$(PLACE_ROUTE) scripts/insertion_delay.tcl`` with ``FLOW_BUILD`` naming the build folder). Each arrival is the
+midpoint of its early and late value, so that the 5 % derates cancel, which is the figure that the budgets count from.
+The script reads the constraints once as they are, with ``sg13g2_buf_4`` driving the clock ports, and once without the
+driving cell, as the timing views are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean, ``sg13g2_buf_4`` at the port (ns)
+     - range (ns)
+     - mean, ideal edge (ns)
+     - range (ns)
+   * - ``clk_core``
+     - slow
+     - 1.971
+     - 1.882 to 2.076
+     - 1.885
+     - 1.797 to 1.991
+   * - ``clk_core``
+     - typical
+     - 1.267
+     - 1.215 to 1.335
+     - 1.218
+     - 1.166 to 1.286
+   * - ``clk_core``
+     - fast
+     - 0.861
+     - 0.821 to 0.911
+     - 0.833
+     - 0.793 to 0.883
+   * - ``clk_fabric``
+     - slow
+     - 0.711
+     - 0.693 to 0.736
+     - 0.559
+     - 0.542 to 0.585
+   * - ``clk_fabric``
+     - typical
+     - 0.444
+     - 0.429 to 0.459
+     - 0.359
+     - 0.344 to 0.374
+   * - ``clk_fabric``
+     - fast
+     - 0.291
+     - 0.280 to 0.302
+     - 0.245
+     - 0.234 to 0.256
+
+The ECO layout gives the same figures, since its tree is untouched. Sign-off's clocks check on the same base layout
+reports mean arrivals of 1.970, 1.267 and 0.862 ns on ``clk_core`` and 0.708, 0.443 and 0.290 ns on ``clk_fabric``,
+within 3 ps of ours. It puts every register on a port path within 0.078 ns (``clk_core``) and 0.028 ns
+(``clk_fabric``) of the mean at the slow corner.
+
+The top must balance its tree to the mean arrival as its own driver and slew at the clock port give it. The figures
+with ``sg13g2_buf_4`` are those that the budgets were signed off with. A sharper edge at the port makes every arrival
+earlier, by up to 86 ps on ``clk_core`` and 152 ps on ``clk_fabric`` at the slow corner, because each port drives its
+root buffer through 34 fF (``clk_core``) and 70 fF (``clk_fabric``) of wire and pin. The views' clock tree path arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and latest register arrival against the slew at
+the port, and at zero slew equal the ideal-edge ranges above.
+
+This answers case S4 of the second review (*Design review*, Second review). With ``clk_core`` balanced to the mean, the
+insertion delay does not use up the writeback output budget. In the slow view the latest ``wb_*`` output
+(``wb_store_error``) leaves the port 3.142 ns after an ideal clock edge at the port, which is 1.257 ns after the mean
+arrival of 1.885 ns, against the 3.5 ns that 3.8 ns of output delay leaves of the 7.30 ns period.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift
+   * - ``clk_core``
+     - 137 MHz (7.30 ns)
+     - 25 MHz (40 ns)
+   * - ``clk_fabric``
+     - 50 MHz (20.0 ns), asynchronous to ``clk_core``
+     - 25 MHz (40 ns)
+
+The constraints carry 0.22 ns of setup and 0.05 ns of hold uncertainty and 5 % early and late derates on cells and
+nets. The two clocks meet only in the configuration handshake and the reset status inside the block, so the top needs
+no timing relation between them. ``clk_core`` must keep its insertion delay within 3.0 ns and its skew within 0.6 ns
+over registers and SRAM clock pins at every corner. Our clock report on the base layout gives a latest arrival of
+2.180 ns with 0.194 ns of skew at the slow corner, 1.402 and 0.120 ns at typical, and 0.957 and 0.090 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+   * - ``rst_core_n``
+     - asynchronous, clears the core domain
+     - through the core reset synchronizer at the second ``clk_core`` edge. ``req_ready`` and the AXI readys rise
+       within 4 edges. Core-side registers answer ERROR on AHB, and ``STATUS`` bit 0 stays high, for up to 6 fabric
+       cycles after the release
+   * - ``rst_fabric_n``
+     - asynchronous, clears the AHB slave
+     - the slave stays in reset for two more ``clk_fabric`` edges, so the first AHB transfer starts no earlier than
+       the third rising edge of ``clk_fabric`` after the release
+
+Each reset must be held low for at least 160 ns (8 fabric cycles, 22 core cycles) with both clocks running. The
+specification sets no order between the two: either reset may be asserted and released alone or together with the
+other. Software polls ``STATUS`` before its first core-side access (*Load-store unit specification*, Clocks and
+resets).
+
+Scan is full, with eight chains from ``scan_in[i]`` to ``scan_out[i]``. In functional mode ``scan_mode`` and
+``scan_en`` must be held low. With ``scan_mode`` high, the reset synchronizers are bypassed, so the resets come
+straight from their ports, and ``scan_en`` forces the clock gates open. Shift runs both clocks at 25 MHz. Outside shift
+each ``scan_out`` shows the last flop of its chain, and the interface leaves its value free there, so the top must not
+use it in functional mode. The chain lengths are those of the base's scan stitching, and the ECO changes no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 5
+     - ``clk_core``
+     - 1,337 each
+   * - 6
+     - ``clk_core``
+     - 1,332
+   * - 7
+     - ``clk_fabric``
+     - 86
+
+Supply and power grid
+---------------------
+
+The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block, which run north-south from y 10.7 to
+907.8 um. Each strap is 2.2 um wide, each net repeats at 75.6 um, and the two nets alternate 37.8 um apart, starting
+with ``VSS`` centred at x 23.68 um. The abstract has 48 ``VDD`` and 49 ``VSS`` straps. Under them Metal5 straps run
+east-west (1.2 um at a pitch of 75.6 um over the cells, 2.2 um at 19.6 um across the SRAMs' Metal4 supply pins) and
+Metal1 rails follow the rows. The block uses no TopMetal2, which the top uses to reach the straps.
+
+The static IR drop limit of 3 % per rail covers the top's grid and the block's together, since their drops add. The
+block's own drop, with the supply held at every TopMetal1 strap, was 1.16 mV (0.10 %) in the second whole sign-off run,
+on the layout of commit 84dba6a (*Sign-off of the routed layout*). That leaves about 2.9 % for the top's grid down to
+the straps. The layouts handed over were not measured. The same run gave 68.8 mW on the workload at the typical corner
+(clock 20.6 mW, SRAMs 9.7 mW).
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - SPEF capacitance
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - 1.12 x nominal
+   * - ``typ_1p20V_25C``
+     - typical, 1.20 V, 25 C
+     - typical, 1.20 V, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C (the kit's only fast view)
+     - 0.88 x nominal
+
+- Each Liberty view ``lsu_<corner>.lib`` is written in a session of its own, with only its corner's libraries and
+  SPEF, because with several corners loaded the fast view would take the slow clock-to-output. It is written from the
+  functional constraints without ``set_driving_cell``, so its arcs start at an ideal edge at each port.
+- The SPEF comes from one extraction of the final layout. ``lsu_typ_1p20V_25C.spef`` is nominal, and the slow and fast
+  files differ from it only in their ``*C_UNIT`` line, which scales every capacitance while resistance stays
+  nominal. Our extraction reads about 1.5 % more capacitance than sign-off's, mostly on short nets (*Flow timing
+  against sign-off*).
+- The views cover the functional mode only. Shift timing at the top comes from ``lsu_shift.sdc`` with the netlist and
+  SPEF.
+- The setup and hold arcs of the inputs carry the constraints' 5 % derates of the paths inside the block, while the
+  clock-to-output and clock tree path arcs are nominal, and no arc carries clock uncertainty. We checked this at the
+  fast corner in our own timing session on the base layout. The hold arc of ``req_valid`` (0.432 ns at zero slews)
+  equals the derated path, which is 0.376 ns without derates. The clock-to-output arc of ``wb_valid`` (1.049 ns) is
+  within 3 ps of the nominal path, against 1.105 ns derated, and its early and late arcs differ by 1 ps. The top
+  applies its own uncertainty everywhere and its own derates to the output and clock arcs.
+
+The figures of the base views at zero slews and the smallest load of each table are as follows. A setup figure is how
+long before the clock edge at the port the data must arrive (a negative figure lets it come after the edge), a hold
+figure how long after the edge it must stay, and an output figure when the data leaves after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input setup, slow (ns)
+     - input hold, fast (ns)
+     - output, latest at slow (ns)
+     - output, earliest at fast (ns)
+   * - ``req_*``
+     - 1.691 (``req_op[0]``)
+     - 0.601 (``req_addr[20]``)
+     - 2.545 (``req_ready``)
+     - 1.062 (``req_ready``)
+   * - ``wb_*``
+     -
+     -
+     - 3.142 (``wb_store_error``)
+     - 1.035 (``wb_valid``)
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - 0.027 (``axi_wready``)
+     - 0.555 (``axi_awready``)
+     -
+     -
+   * - ``axi_r*``, ``axi_b*`` inputs
+     - 0.203 (``axi_rdata[18]``)
+     - 0.464 (``axi_rlast``)
+     -
+     -
+   * - AXI outputs
+     -
+     -
+     - 3.962 (``axi_rready``)
+     - 1.030 (``axi_awlen[4]``)
+   * - ``ahb_*``
+     - 2.299 (``ahb_haddr[4]``)
+     - 0.056 (``ahb_haddr[7]``)
+     - 1.654 (``ahb_hreadyout``)
+     - 0.464 (``ahb_hresp``)
+
+For example, ``req_valid`` must be held 0.432 ns after the ``clk_core`` edge at the port at the fast corner. Every input
+hold figure lies below its clock's fast mean arrival at an ideal edge (0.833 ns on ``clk_core``, 0.245 ns on
+``clk_fabric``), so a top that launches at that mean meets them with the budgets' minimum delay of 0 ns.
+
+In the ECO views only the R and B arcs and a few of their rerouted neighbours differ. At the slow corner ``axi_rready``
+leaves at 4.073 ns (base 3.962 ns), ``axi_bready`` at 2.832 ns (3.246 ns) and ``axi_wvalid`` at 3.540 ns (3.638 ns).
+The fast figures of the table are unchanged.
+
+Routing over the block
+----------------------
+
+The block routes its signals on Metal1 to Metal5, and the SRAMs block Metal1 to Metal4 over their own area. TopMetal1
+carries only the supply straps. The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top may route
+only TopMetal2 across the block. It reaches the pins at the edges, on Metal2 and Metal4 at the north and south edges
+and on Metal3 at the west edge and the ECO's east edge. The abstract carries the antenna areas of each pin.
+
+Sign-off status
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and layout
+     - sign-off run
+     - result
+   * - base, commit 84dba6a
+     - whole run (*Sign-off of the routed layout*)
+     - SIGNOFF PASS, setup +0.049 ns at slow, hold +0.088 ns at fast
+   * - base, commit 3ebfb3e (handed over)
+     - slack, clocks and electrical checks
+     - pass, setup +0.223 ns at slow, hold +0.0995 ns at fast
+   * - ECO, on the base of commit 3ebfb3e
+     - slack, electrical and frozen checks (*ECO revision: R and B pins on the east edge*)
+     - pass, setup +0.223 ns at slow, hold +0.0995 ns at fast, ``axi_rready`` output setup +1.467 ns
+
+The other checks of sign-off were not run on either layout handed over.
+
+Open or unchecked
+-----------------
+
+- The abstract has not been read by a top-level router, and no top grid has been joined to the TopMetal1 straps.
+- The hand-off constraints source the sign-off command's helper for mean clock arrival. A top that reads them needs
+  that helper, or its own reference register for the budgets.
+- The views were not compared with flat timing of a top. The split of derates between the arcs was checked at the
+  fast corner only, on ``req_valid`` and ``wb_valid``.
+- The view writer warned that it leaves out path exceptions given with ``-to``. In the constraints these are the
+  bounds of the clock crossings, which end at inner pins, and we did not check that no port arc depends on them.
+- The LEF marks ``clk_core`` and ``clk_fabric`` as ``USE SIGNAL``.
+- The IR drop of the layouts handed over was not measured.
