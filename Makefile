@@ -103,7 +103,7 @@ $(BUILD)/lsu.gds: $(BUILD)/final.odb flow/gds.py
 	@tail -1 $(BUILD)/logs/gds.log
 
 # PICTURE
-image: doc/layout_placed.png doc/layout_routed.png
+image: doc/layout_placed.png doc/layout_routed.png doc/layout_eco_routed.png
 # Cells vanish from a picture narrower than about 1,500 pixels, so it is drawn wide and shrunk.
 doc/layout_placed.png: $(BUILD)/7_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_full.png IMAGE_WIDTH=1600 \
@@ -115,6 +115,11 @@ doc/layout_routed.png: $(BUILD)/final.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
 	    $(IMAGE) flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
 	convert $(BUILD)/reports/routed_full.png -resize 1000x -colors 64 $@
+
+doc/layout_eco_routed.png: $(ECO_BUILD)/final.odb flow/image.tcl
+	IMAGE_DEF=$(ECO_BUILD)/final.def IMAGE_PNG=$(ECO_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
+	    $(IMAGE) flow/image.tcl > $(ECO_BUILD)/logs/image_routed.log 2>&1
+	convert $(ECO_BUILD)/reports/routed_full.png -resize 1000x -colors 64 $@
 
 # CHECKS
 equiv: $(BUILD)/equiv/pass
@@ -145,8 +150,9 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 
 # SIGN-OFF
 # The base flow to GDS and the ECO on its routed layout, the hand-off views of both, then the project's own checks and
-# sign-off of each revision. Every step runs even when one before it fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# sign-off of each revision. Every step runs even when one before it fails, and the target fails if any did. The two
+# sign-off runs go side by side, a minute apart so that their records are not written at once, and each keeps its log
+# in its build folder. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
@@ -158,8 +164,11 @@ signoff:
 	$(MAKE) eco_clock_check || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
+	sleep 60; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log; \
 	exit $$status
 
 # CI

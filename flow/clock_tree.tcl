@@ -10,10 +10,11 @@ foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $
 # CLOCK TREES
 # One tree for clk_core over registers, clock gates and SRAM clock pins, balanced through the gates; clk_fabric gets its
 # own small tree near the west edge. Leaf clusters keep to the Liberty fanout limit, and the skew bound keeps the tree
-# from spending skew on data paths beyond it.
+# from spending skew on data paths beyond it. No root cell is named, since that setting also applies to the root behind
+# every clock gate, which drives a few registers.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
-    -root_buf $cts_root_buffer -apply_ndr $cts_ndr
+    -apply_ndr $cts_ndr
 
 # PLACEMENT
 detailed_placement -max_displacement $detail_max_displacement

@@ -100,7 +100,7 @@ set max_wire_length 600               ;# um; also cuts the constant scan enable 
 set tie_fanout 8                      ;# Liberty fanout limit
 set tie_tile 40.0                     ;# tie sharing tile, um
 set tree_fanout 8                     ;# reset and scan enable trees
-set tree_leaf_buffer sg13g2_buf_4
+set tree_leaf_buffer sg13g2_buf_2
 set tree_buffer sg13g2_buf_8
 set port_buffer sg13g2_buf_4
 # Routing capacity kept back on each layer, read by the placer and global routing.
@@ -114,7 +114,6 @@ set report_paths 20
 set cts_cluster_size 8                ;# Liberty fanout limit
 set cts_max_skew 0.30                 ;# half the skew target
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
 set cts_ndr half                      ;# double spacing on the upper half of the levels
 
 # REPAIR BEHIND THE TREE
