@@ -9,7 +9,7 @@ and clocking in the specification (*Load-store unit specification*, Floorplan an
 
 Each revision's views are in the ``handoff`` folder of its build (``build/lsu`` and ``build/lsu_eco``), made by
 ``make handoff`` after ``make gds`` and ``make eco``. We measured the figures below on the base layout of commit
-3ebfb3e, whose views are in ``build/lsu/handoff``, and on the ECO layout made from it, unless a figure names another
+2e97349, whose views are in ``build/lsu/handoff``, and on the ECO layout made from it, unless a figure names another
 run.
 
 Outline and pins
@@ -157,57 +157,61 @@ driving cell, as the timing views are written.
      - range (ns)
    * - ``clk_core``
      - slow
-     - 1.971
-     - 1.882 to 2.076
-     - 1.885
-     - 1.797 to 1.991
+     - 1.922
+     - 1.842 to 2.025
+     - 1.859
+     - 1.778 to 1.962
    * - ``clk_core``
      - typical
-     - 1.267
-     - 1.215 to 1.335
-     - 1.218
-     - 1.166 to 1.286
+     - 1.258
+     - 1.207 to 1.322
+     - 1.221
+     - 1.170 to 1.285
    * - ``clk_core``
      - fast
-     - 0.861
-     - 0.821 to 0.911
-     - 0.833
-     - 0.793 to 0.883
+     - 0.873
+     - 0.841 to 0.911
+     - 0.851
+     - 0.819 to 0.889
    * - ``clk_fabric``
      - slow
-     - 0.711
-     - 0.693 to 0.736
-     - 0.559
-     - 0.542 to 0.585
+     - 0.631
+     - 0.619 to 0.654
+     - 0.484
+     - 0.471 to 0.507
    * - ``clk_fabric``
      - typical
-     - 0.444
-     - 0.429 to 0.459
-     - 0.359
-     - 0.344 to 0.374
+     - 0.392
+     - 0.384 to 0.406
+     - 0.310
+     - 0.302 to 0.324
    * - ``clk_fabric``
      - fast
-     - 0.291
-     - 0.280 to 0.302
-     - 0.245
-     - 0.234 to 0.256
+     - 0.252
+     - 0.248 to 0.259
+     - 0.210
+     - 0.205 to 0.217
 
-The ECO layout gives the same figures, since its tree is untouched. Sign-off's clocks check on the same base layout
-reports mean arrivals of 1.970, 1.267 and 0.862 ns on ``clk_core`` and 0.708, 0.443 and 0.290 ns on ``clk_fabric``,
-within 3 ps of ours. It puts every register on a port path within 0.078 ns (``clk_core``) and 0.028 ns
-(``clk_fabric``) of the mean at the slow corner.
+The ECO layout has the same clock tree, cell for cell and wire for wire, but its new R and B wires run beside some
+clock wires, and the extraction counts their coupling. Its ``clk_core`` arrivals are therefore 1 to 3 ps later, with
+means of 1.925, 1.260 and 0.874 ns with ``sg13g2_buf_4`` and 1.862, 1.222 and 0.853 ns at an ideal edge, and ranges
+within 2 ps of the base's. Its ``clk_fabric`` figures are the base's.
+
+Sign-off's clocks check on the base layout reports mean arrivals of 1.921, 1.257 and 0.873 ns on ``clk_core`` and
+0.629, 0.391 and 0.252 ns on ``clk_fabric`` (slow, typical, fast). It puts every register on a port path within
+0.086 ns (``clk_core``) and 0.023 ns (``clk_fabric``) of the mean at the slow corner in functional mode.
 
 The top must balance its tree to the mean arrival as its own driver and slew at the clock port give it. The figures
 with ``sg13g2_buf_4`` are those that the budgets were signed off with. A sharper edge at the port makes every arrival
-earlier, by up to 86 ps on ``clk_core`` and 152 ps on ``clk_fabric`` at the slow corner, because each port drives its
-root buffer through 34 fF (``clk_core``) and 70 fF (``clk_fabric``) of wire and pin. The views' clock tree path arcs
+earlier, by about 63 ps on ``clk_core`` and 147 ps on ``clk_fabric`` at the slow corner, because each port drives its
+root buffer through 23 fF (``clk_core``) and 70 fF (``clk_fabric``) of wire and pin. The views' clock tree path arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and latest register arrival against the slew at
 the port, and at zero slew equal the ideal-edge ranges above.
 
 This answers case S4 of the second review (*Design review*, Second review). With ``clk_core`` balanced to the mean, the
 insertion delay does not use up the writeback output budget. In the slow view the latest ``wb_*`` output
-(``wb_store_error``) leaves the port 3.142 ns after an ideal clock edge at the port, which is 1.257 ns after the mean
-arrival of 1.885 ns, against the 3.5 ns that 3.8 ns of output delay leaves of the 7.30 ns period.
+(``wb_store_error``) leaves the port 3.250 ns after an ideal clock edge at the port, which is 1.391 ns after the mean
+arrival of 1.859 ns, against the 3.5 ns that 3.8 ns of output delay leaves of the 7.30 ns period.
 
 Clocks, resets and test
 -----------------------
@@ -229,7 +233,8 @@ The constraints carry 0.22 ns of setup and 0.05 ns of hold uncertainty and 5 % e
 nets. The two clocks meet only in the configuration handshake and the reset status inside the block, so the top needs
 no timing relation between them. ``clk_core`` must keep its insertion delay within 3.0 ns and its skew within 0.6 ns
 over registers and SRAM clock pins at every corner. Our clock report on the base layout gives a latest arrival of
-2.180 ns with 0.194 ns of skew at the slow corner, 1.402 and 0.120 ns at typical, and 0.957 and 0.090 ns at fast.
+2.126 ns with 0.183 ns of skew at the slow corner, 1.388 and 0.115 ns at typical, and 0.956 and 0.070 ns at fast. On
+the ECO layout it gives 2.128, 1.389 and 0.957 ns with the same skews.
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +289,11 @@ east-west (1.2 um at a pitch of 75.6 um over the cells, 2.2 um at 19.6 um across
 Metal1 rails follow the rows. The block uses no TopMetal2, which the top uses to reach the straps.
 
 The static IR drop limit of 3 % per rail covers the top's grid and the block's together, since their drops add. The
-block's own drop, with the supply held at every TopMetal1 strap, was 1.16 mV (0.10 %) in the second whole sign-off run,
-on the layout of commit 84dba6a (*Sign-off of the routed layout*). That leaves about 2.9 % for the top's grid down to
-the straps. The layouts handed over were not measured. The same run gave 68.8 mW on the workload at the typical corner
-(clock 20.6 mW, SRAMs 9.7 mW).
+block's own drop, with the supply held at every TopMetal1 strap, was 1.60 mV (0.13 %) in the whole sign-off run
+of commit 2e97349 (1.24 mV, 0.10 %, on the ECO layout), which leaves about 2.87 % for the top's grid down to the
+straps. Power on the workload at the typical corner was 65.4 mW in both revisions (clock 16.5 mW). The second whole sign-off run,
+on the layout of commit 84dba6a (*Sign-off of the routed layout*), gave 1.16 mV (0.10 %) and 68.8 mW on the workload
+at the typical corner (clock 20.6 mW, SRAMs 9.7 mW).
 
 Timing views
 ------------
@@ -323,9 +329,9 @@ Timing views
   SPEF.
 - The setup and hold arcs of the inputs carry the constraints' 5 % derates of the paths inside the block, while the
   clock-to-output and clock tree path arcs are nominal, and no arc carries clock uncertainty. We checked this at the
-  fast corner in our own timing session on the base layout. The hold arc of ``req_valid`` (0.432 ns at zero slews)
-  equals the derated path, which is 0.376 ns without derates. The clock-to-output arc of ``wb_valid`` (1.049 ns) is
-  within 3 ps of the nominal path, against 1.105 ns derated, and its early and late arcs differ by 1 ps. The top
+  fast corner in our own timing session on the base layout. The hold arc of ``req_valid`` (0.532 ns at zero slews)
+  equals the derated path, which is 0.489 ns without derates. The clock-to-output arc of ``wb_valid`` (1.104 ns) is
+  within 3 ps of the nominal path, against 1.162 ns derated, and its early and late arcs differ by 1 ps. The top
   applies its own uncertainty everywhere and its own derates to the output and clock arcs.
 
 The figures of the base views at zero slews and the smallest load of each table are as follows. A setup figure is how
@@ -341,43 +347,70 @@ figure how long after the edge it must stay, and an output figure when the data 
      - output, latest at slow (ns)
      - output, earliest at fast (ns)
    * - ``req_*``
-     - 1.691 (``req_op[0]``)
-     - 0.601 (``req_addr[20]``)
-     - 2.545 (``req_ready``)
-     - 1.062 (``req_ready``)
+     - 1.404 (``req_addr[4]``)
+     - 0.678 (``req_addr[22]``)
+     - 2.475 (``req_ready``)
+     - 1.073 (``req_ready``)
    * - ``wb_*``
      -
      -
-     - 3.142 (``wb_store_error``)
-     - 1.035 (``wb_valid``)
+     - 3.250 (``wb_store_error``)
+     - 1.060 (``wb_data0[31]``)
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - 0.027 (``axi_wready``)
-     - 0.555 (``axi_awready``)
+     - 0.063 (``axi_wready``)
+     - 0.595 (``axi_awready``)
      -
      -
    * - ``axi_r*``, ``axi_b*`` inputs
-     - 0.203 (``axi_rdata[18]``)
-     - 0.464 (``axi_rlast``)
+     - -0.376 (``axi_rdata[18]``)
+     - 0.690 (``axi_bvalid``)
      -
      -
    * - AXI outputs
      -
      -
-     - 3.962 (``axi_rready``)
-     - 1.030 (``axi_awlen[4]``)
+     - 3.881 (``axi_rready``)
+     - 1.057 (``axi_awlen[6]``)
    * - ``ahb_*``
-     - 2.299 (``ahb_haddr[4]``)
-     - 0.056 (``ahb_haddr[7]``)
-     - 1.654 (``ahb_hreadyout``)
-     - 0.464 (``ahb_hresp``)
+     - 2.143 (``ahb_hready``)
+     - 0.017 (``ahb_hwdata[31]``)
+     - 1.558 (``ahb_hreadyout``)
+     - 0.430 (``ahb_hresp``)
 
-For example, ``req_valid`` must be held 0.432 ns after the ``clk_core`` edge at the port at the fast corner. Every input
-hold figure lies below its clock's fast mean arrival at an ideal edge (0.833 ns on ``clk_core``, 0.245 ns on
-``clk_fabric``), so a top that launches at that mean meets them with the budgets' minimum delay of 0 ns.
+For example, ``req_valid`` must be held 0.532 ns after the ``clk_core`` edge at the port at the fast corner. Every input
+hold figure lies below its clock's fast mean arrival at an ideal edge (0.851 ns on ``clk_core``, 0.210 ns on
+``clk_fabric``), so a top that launches at that mean meets them with the budgets' minimum delay of 0 ns. The largest
+are those of ``scan_in[0]`` (0.694 ns) and the R and B inputs (0.690 ns).
 
-In the ECO views only the R and B arcs and a few of their rerouted neighbours differ. At the slow corner ``axi_rready``
-leaves at 4.073 ns (base 3.962 ns), ``axi_bready`` at 2.832 ns (3.246 ns) and ``axi_wvalid`` at 3.540 ns (3.638 ns).
-The fast figures of the table are unchanged.
+The ECO views differ from the base's in the R and B arcs and in those W channel arcs whose wires ran beside the old R
+and B wires or now run beside the new ones, since the extraction counts that coupling. The main changes at the slow
+corner are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - base (ns)
+     - ECO (ns)
+   * - ``axi_rready`` output
+     - 3.881
+     - 3.938
+   * - ``axi_bready`` output
+     - 3.230
+     - 2.901
+   * - ``axi_wvalid`` output
+     - 3.506
+     - 3.433
+   * - ``axi_r*``, ``axi_b*`` input setup (``axi_rdata[18]``)
+     - -0.376
+     - -0.343
+   * - ``axi_wready`` input setup
+     - 0.063
+     - 0.033
+
+Among the other W channel outputs ``axi_wstrb[3]`` leaves 0.107 ns earlier and ``axi_wdata[35]`` 0.026 ns later. All
+other arcs move by at most 2 ps, and the clock tree path and minimum period arcs of ``clk_core`` by at most 4 ps, with
+the later ``clk_core`` arrival. The fast figures of the table above move by at most 1 ps.
 
 Routing over the block
 ----------------------
@@ -399,14 +432,17 @@ Sign-off status
    * - base, commit 84dba6a
      - whole run (*Sign-off of the routed layout*)
      - SIGNOFF PASS, setup +0.049 ns at slow, hold +0.088 ns at fast
-   * - base, commit 3ebfb3e (handed over)
-     - slack, clocks and electrical checks
-     - pass, setup +0.223 ns at slow, hold +0.0995 ns at fast
-   * - ECO, on the base of commit 3ebfb3e
-     - slack, electrical and frozen checks (*ECO revision: R and B pins on the east edge*)
-     - pass, setup +0.223 ns at slow, hold +0.0995 ns at fast, ``axi_rready`` output setup +1.467 ns
+   * - base, commit 2e97349 (handed over)
+     - whole run
+     - SIGNOFF PASS, 30 checks, setup +0.330 ns at slow, hold +0.085 ns at fast
+   * - ECO, on the base of commit 2e97349
+     - whole run
+     - SIGNOFF PASS, 31 checks with the frozen check, setup +0.333 ns at slow, hold +0.085 ns at fast,
+       ``axi_rready`` output setup +1.570 ns
 
-The other checks of sign-off were not run on either layout handed over.
+DRC (with the extra rules) and LVS on both revisions' GDS are clean: 0 violations, LVS 11 of 11 items, with the
+SRAMs as the kit's black boxes. A stricter antenna deck for nets into the SRAMs found nothing on either GDS
+(*Antennas into the SRAMs*).
 
 Open or unchecked
 -----------------
@@ -419,4 +455,3 @@ Open or unchecked
 - The view writer warned that it leaves out path exceptions given with ``-to``. In the constraints these are the
   bounds of the clock crossings, which end at inner pins, and we did not check that no port arc depends on them.
 - The LEF marks ``clk_core`` and ``clk_fabric`` as ``USE SIGNAL``.
-- The IR drop of the layouts handed over was not measured.

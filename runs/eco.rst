@@ -121,3 +121,7 @@ Not run
 - The rest of sign-off on the ECO: DRC and LVS on its GDS, routing, antenna, clocks (port skew), equivalence,
   gate-level simulation and power. The GDS was written and its merge passed its own checks.
 - A timing repair round: the moved paths keep over 1 ns of setup slack, so the stages hold none.
+
+On the rebuilt base of commit 2e97349, whose clock-gate roots and tree leaves were taken back, the same stages moved
+15 of 73,132 instances (the 14 port buffers and one hold cell within reach of an old pin), none in the clock tree, and
+the whole sign-off of the ECO passed (*Sign-off of the routed layout*, Rebuilt base and the ECO revision).

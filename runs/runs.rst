@@ -80,10 +80,61 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,069,153 um2
      - *Sign-off*
+   * - fixed 4:1 outline, RTL after freeze, at most eight registers per clock gate
+     - 52,307 cells
+     - sign-off timing
+     - -0.203 ns (sign-off)
+     - -0.55 ns
+     - not read
+     - 0
+     - 0
+     - not kept
+     - *Closure*
+   * - corner capacitance in the flow, 0.20 ns margins
+     - 52,307 cells
+     - final views
+     - -0.264 ns (own)
+     - not kept
+     - +0.095 ns (own)
+     - 0
+     - 0
+     - not kept
+     - *Flow timing*, *Closure*
+   * - repair priced for period
+     - 52,307 cells
+     - sign-off timing
+     - +0.223 ns (sign-off)
+     - 0
+     - +0.0995 ns
+     - 0
+     - 0
+     - 2,078,250 um2
+     - *Closure*
+   * - clock-gate roots and tree leaves taken back, base
+     - 52,307 cells
+     - whole sign-off
+     - +0.330 ns (sign-off)
+     - 0
+     - +0.085 ns
+     - 0
+     - 0
+     - 2,060,881 um2
+     - *Area*, *Sign-off*
+   * - ECO: R and B pins on the east edge
+     - 52,307 cells
+     - whole sign-off
+     - +0.333 ns (sign-off)
+     - 0
+     - +0.085 ns
+     - 0
+     - 0
+     - 2,060,881 um2
+     - *Trial*, *ECO*, *Sign-off*
 
-Run times of the last run on eight threads: synthesis about 1 minute, floorplan to detailed placement 27 s, clock
-tree 9 s, repair behind the tree 76 s, global routing with repair 44 s, detailed routing 16 s, repair on the
-extraction 12 s, final views and extraction 7 s, GDS about 20 s.
+Run times of the last base run on eight threads: synthesis 30 s, floorplan to detailed placement about 25 s, clock
+tree 24 s, repair behind the tree 149 s, global routing with repair 121 s, detailed routing 15 s, repair on the
+extraction and its routing 13 s, final views and extraction 7 s, GDS about 20 s. The ECO's stages take about
+1.5 minutes, the hand-off views about 40 s for both revisions.
 
 A second build of the last run into another folder, from synthesis on, gave byte-identical DEF files at detailed
 placement, after the repair behind the tree, and at the end.
