@@ -149,16 +149,18 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 # SIGN-OFF
-# The base flow to GDS and the ECO on its routed layout, the hand-off views of both, then the project's own checks and
-# sign-off of each revision. Every step runs even when one before it fails, and the target fails if any did. The two
-# sign-off runs go side by side, a minute apart so that their records are not written at once, and each keeps its log
-# in its build folder. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The base flow to GDS and the ECO on its routed layout, the hand-off views of both and their comparison with the
+# layouts, then the project's own checks and sign-off of each revision. Every step runs even when one before it fails,
+# and the target fails if any did. The two sign-off runs go side by side, a minute apart so that their records are not
+# written at once, and each keeps its log in its build folder. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) view_check || status=1; \
+	$(MAKE) view_cases || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) clock_check || status=1; \
 	$(MAKE) eco_clock_check || status=1; \

@@ -20,3 +20,14 @@ reset_x_netlist: $(BUILD)/synth.v
 # Each check must reject a broken chain, an unbalanced one and an RTL without one control reset.
 check_cases: $(BUILD)/6_scan_stitch.odb
 	PLACE_ROUTE="$(PLACE_ROUTE)" tests/run_cases.sh $(BUILD)/6_scan_stitch.v $(SCAN_RECORD) $(BUILD)/6_scan_stitch.odb $(CHECKS)/cases
+
+# TIMING VIEWS
+# Each revision's Liberty views in a wrapper against its flat layout at every corner, and a bad input: the slow view
+# read at the fast corner, which the comparison must reject.
+.PHONY: view_check view_cases
+view_check: handoff
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_views.sh $(BUILD)
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_views.sh $(ECO_BUILD)
+
+view_cases: handoff
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/view_swap.sh $(BUILD)
