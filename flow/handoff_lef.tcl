@@ -5,6 +5,11 @@ read_db $build_dir/final.odb
 set handoff $build_dir/handoff
 file mkdir $handoff
 
+# CLOCK PINS
+# The ports are signals in the database. The abstract marks the clock inputs as clocks for the top's tree.
+set clock_ports {clk_core clk_fabric}
+foreach name $clock_ports { [[ord::get_db_block] findBTerm $name] setSigType CLOCK }
+
 # ABSTRACT
 # Every layer in use is blocked over the whole block, so the top routes only TopMetal2 across it.
 set lef_file $handoff/lsu.lef
@@ -14,9 +19,12 @@ write_abstract_lef -bloat_occupied_layers $lef_file
 set file [open $lef_file r]
 set owner ""
 set lef_layers [dict create]
+set lef_clocks {}
 while {[gets $file line] >= 0} {
     if {[regexp {^  PIN (\S+)} $line -> owner]} {
         dict set lef_layers $owner {}
+    } elseif {$owner ne "" && [regexp {^\s+USE CLOCK ;} $line]} {
+        lappend lef_clocks $owner
     } elseif {[regexp {^  OBS} $line]} {
         set owner OBS
         dict set lef_layers OBS {}
@@ -51,6 +59,7 @@ foreach net [list $supply_net $ground_net] {
     }
 }
 fail_with "supply pins not on TopMetal1" $supply_faults
+if {[lsort $lef_clocks] ne [lsort $clock_ports]} { error "abstract marks {$lef_clocks} as clocks, not {$clock_ports}" }
 
 # OBSTRUCTIONS
 set blocked {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
