@@ -10,7 +10,8 @@ and clocking in the specification (*Load-store unit specification*, Floorplan an
 Each revision's views are in the ``handoff`` folder of its build (``build/lsu`` and ``build/lsu_eco``), made by
 ``make handoff`` after ``make gds`` and ``make eco``. We measured the figures below on the base layout of commit
 2e97349, whose views are in ``build/lsu/handoff``, and on the ECO layout made from it, unless a figure names another
-run.
+run. The release run of commit 4d93717 rebuilt both layouts from a clean checkout with DEF files identical to these,
+so the figures hold for release 1.0. Since 2e97349 only the abstract's clock pins and the view check have changed.
 
 Outline and pins
 ----------------
@@ -135,6 +136,34 @@ budgets on ``wb_*`` and on the R and B inputs, so both revisions meet them.
 
 Every minimum delay is 0 ns. The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. In
 scan shift every port has 10 ns of a 40 ns period.
+
+The constraints choose the reference register through a script of the sign-off environment, which the hand-off SDCs
+source. A top that times the block without it must name the reference clock pins itself. In the release run sign-off
+chose the following registers, the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``, base
+     - ``clk_core``, ECO
+     - ``clk_fabric``, both
+   * - slow
+     - ``u_tracker.rlist[5]$_DFFE_PP0P_/CLK``
+     - ``u_sb_tags.g_entry[18].g_used.low_r[3]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[13]$_DFFE_PP_/CLK``
+   * - typical
+     - ``u_axi_port.r_port[27]$_DFFE_PP_/CLK``
+     - ``u_tracker.g_read[28].block_r[15]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[23]$_DFFE_PP_/CLK``
+   * - fast
+     - ``u_tracker.g_read[1].slot_r[1]$_DFFE_PP_/CLK``
+     - ``u_sb_tags.g_entry[5].g_used.low_r[3]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[25]$_DFFE_PP_/CLK``
+
+A different register near the mean changes port slacks by up to about 0.1 ns, because the clock path that the
+reference shares with each capturing register, and so the pessimism removed on it, changes with it. We saw this when
+our own timing session chose other registers on the base layout.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -334,6 +363,18 @@ Timing views
   within 3 ps of the nominal path, against 1.162 ns derated, and its early and late arcs differ by 1 ps. The top
   applies its own uncertainty everywhere and its own derates to the output and clock arcs.
 
+``make view_check`` times each revision's views in a wrapper with the block's ports and compares every port with
+the flat layout and its SPEF at the same corner (``scripts/check_views.tcl``, ``scripts/compare_views.tcl``). Both
+sides read the functional constraints with the port delays counted from the clock edge at the port, and the wrapper
+keeps the 5 % derates, as a top would. It fails where a view reads a port's setup or hold slack more than 5 ps better
+or 20 ps worse than the layout, or times a port that the layout does not. In the release run every port of both revisions agreed within the bounds at every corner. The largest
+differences were 15.5 ps worse on setup (``req_rlist[2]``, slow) and 2.2 ps worse on hold (``ahb_hrdata[22]``, slow),
+and no view read a port better than the layout by more than 1.5 ps. Without the
+top's derates the views read the outputs up to 78 ps better than the layout at the fast corner, so the top must derate
+the views' delay arcs. The port paths do not depend on the exceptions of the clock crossings, which the views leave
+out, since the wrapper has none and still agrees. ``make view_cases`` reads the slow view at the fast corner, which
+the check rejects (setup 2.42 ns worse and hold 2.05 ns better at ``axi_rready``).
+
 The figures of the base views at zero slews and the smallest load of each table are as follows. A setup figure is how
 long before the clock edge at the port the data must arrive (a negative figure lets it come after the edge), a hold
 figure how long after the edge it must stay, and an output figure when the data leaves after the edge.
@@ -448,10 +489,7 @@ Open or unchecked
 -----------------
 
 - The abstract has not been read by a top-level router, and no top grid has been joined to the TopMetal1 straps.
-- The hand-off constraints source the sign-off command's helper for mean clock arrival. A top that reads them needs
-  that helper, or its own reference register for the budgets.
-- The views were not compared with flat timing of a top. The split of derates between the arcs was checked at the
-  fast corner only, on ``req_valid`` and ``wb_valid``.
-- The view writer warned that it leaves out path exceptions given with ``-to``. In the constraints these are the
-  bounds of the clock crossings, which end at inner pins, and we did not check that no port arc depends on them.
-- The LEF marks ``clk_core`` and ``clk_fabric`` as ``USE SIGNAL``.
+- The hand-off constraints source the sign-off environment's script for the mean clock arrival. A top that reads them
+  needs that script, or the reference registers listed under Port budgets.
+- The views were compared with the block's own flat timing in a wrapper, not inside a real top with its own paths
+  and clock tree. The shift mode has no view and was not compared.
