@@ -130,9 +130,20 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,060,881 um2
      - *Trial*, *ECO*, *Sign-off*
+   * - release run of 1.0, base and ECO, from a clean checkout
+     - 52,307 cells
+     - whole sign-off and ``--release``
+     - +0.330 / +0.333 ns (sign-off)
+     - 0
+     - +0.085 / +0.085 ns
+     - 0
+     - 0
+     - 2,060,881 um2
+     - *Release*, *Timing views*
 
-Run times of the last base run on eight threads: synthesis 30 s, floorplan to detailed placement about 25 s, clock
-tree 24 s, repair behind the tree 149 s, global routing with repair 121 s, detailed routing 15 s, repair on the
+The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
+times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
+25 s, clock tree 24 s, repair behind the tree 149 s, global routing with repair 121 s, detailed routing 15 s, repair on the
 extraction and its routing 13 s, final views and extraction 7 s, GDS about 20 s. The ECO's stages take about
 1.5 minutes, the hand-off views about 40 s for both revisions.
 
