@@ -480,6 +480,12 @@ Sign-off status
      - whole run
      - SIGNOFF PASS, 31 checks with the frozen check, setup +0.333 ns at slow, hold +0.085 ns at fast,
        ``axi_rready`` output setup +1.570 ns
+   * - base, release run of commit 4d93717 (same layout)
+     - ``make signoff``, then ``--release`` (*Release run*)
+     - SIGNOFF PASS with the release bars, 31 checks, setup +0.330 ns, hold +0.085 ns
+   * - ECO, release run of commit 4d93717 (same layout)
+     - ``make signoff``, then ``--release``
+     - SIGNOFF PASS with the release bars, 32 checks, setup +0.333 ns, hold +0.085 ns
 
 DRC (with the extra rules) and LVS on both revisions' GDS are clean: 0 violations, LVS 11 of 11 items, with the
 SRAMs as the kit's black boxes. A stricter antenna deck for nets into the SRAMs found nothing on either GDS

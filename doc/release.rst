@@ -1,0 +1,95 @@
+Release 1.0
+===========
+
+Release 1.0 is the ``lsu`` block, the load-store unit of the four-thread RV32 core, hardened flat in IHP SG13G2 at
+137 MHz and handed over in two revisions. The base revision has the AXI R and B pins on the south edge. The ECO
+revision is made by a scripted change on the base's routed layout and has them on the east edge, under the tighter
+budgets on ``wb_*`` outputs (3.8 ns) and R and B inputs (3.65 ns). Both revisions have the same netlist, placement
+and clock tree.
+
+The release run was ``make signoff`` from a clean checkout of commit 4d93717, followed by ``signoff run
+signoff/lsu.toml --release`` and ``signoff run signoff/lsu_eco.toml --release``. Both revisions gave SIGNOFF PASS
+with the release bars and with signoff/pending empty (*Release run*). With ``--release`` the DRC check leaves out the
+kit's extra rules for a design of this size. The sign-off runs inside ``make signoff`` on the same checkout ran
+them, and both GDS were clean.
+
+Contents
+--------
+
+- The RTL in Verilog (23 modules, frozen, with the two changes since the freeze listed in the specification), the
+  reference model, the self-checking testbench with its 12 runs, and the Murphi models of the protocol.
+- The specification, the interface document, the design review, the integration notes and the run records.
+- Constraints for the functional and scan shift modes.
+- The flow from synthesis to GDS, one script per stage with a checkpoint each, and the ECO's stages on the base's
+  routed database with the generated list of changed instances.
+- The sign-off configurations of both revisions, with the locked limits and the ECO's own limits and frozen table.
+- The project's own checks: floorplan and scan targets, scan shift through every chain, the four-state reset check,
+  the clock report, the ECO change list, and the timing views against the flat layout.
+- The committed pin placement of both revisions and the ECO's list of changed instances, each rebuilt and compared
+  at sign-off.
+
+``make handoff`` builds, for each revision, the routed database, GDS, LEF abstract, Liberty views and SPEF at the
+slow, typical and fast corners, the final netlist with and without supplies, the SDC of each mode, the pin placement
+and the limits. Netlists, databases, GDS, SPEF and logs are built and never committed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - verdict with ``--release``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+   * - setup slack, slow corner
+     - +0.330 ns
+     - +0.333 ns
+   * - hold slack, fast corner
+     - +0.085 ns
+     - +0.085 ns
+   * - ECO changes
+     -
+     - 15 of 73,132 instances moved (0.02 %), none added, removed or resized; no clock buffer, gate or flop changed
+   * - DRC and LVS
+     - clean
+     - clean
+
+The README's table gives every target of the requirements against these figures.
+
+Changes since the sign-off of commit 2e97349
+--------------------------------------------
+
+The design, constraints and flow are those of commit 2e97349. Two hand-off changes followed, and the release run
+covers both.
+
+- The LEF abstract marks ``clk_core`` and ``clk_fabric`` as ``USE CLOCK``. They were written as signals before.
+- ``make view_check`` compares each revision's Liberty views with its flat layout at every port and corner, and
+  ``make view_cases`` shows it rejecting the slow view read at the fast corner. Both run in ``make signoff``.
+
+Known limits
+------------
+
+- Sign-off's RTL check settles 300 of 31,203 compare points (the SRAM data inputs behind the ECC encoders) by 20,000
+  random cycles, not by a proof. The netlist check against synthesis is a full proof.
+- Our flow's last timing reads the worst slow setup path 34 ps worse than sign-off on the frozen layout, against an
+  aim of 30 ps, because our extraction finds about 1.5 % more capacitance on short nets (*Flow timing against
+  sign-off*). The error is on the safe side.
+- The abstract has not been read by a top-level router, and no top grid has been joined to the TopMetal1 straps.
+- The hand-off constraints find the reference register for the port budgets through a script of the sign-off
+  environment. A top without it must name its own reference register. The registers that sign-off chose in the
+  release run are listed in the integration notes (*Integration of the load-store unit*, Port budgets).
+- The Liberty views cover the functional mode only, and their delay arcs are without OCV derates, which the top
+  applies. They read port slacks up to 15.5 ps worse than the flat layout, and never more than 5 ps better.
+- The IR drop figure is the block's own share, with the supply held at every TopMetal1 strap. The top's grid takes
+  the rest of the 3 % limit.
+- The SRAMs' fast view is at -55 C, against -40 C for the standard cells, as the kit provides.
+- The stricter antenna deck for nets into the SRAMs found nothing on either GDS, but it was not seen failing on a bad
+  input.
+- The block has 52,297 cells at synthesis (9,440 registers), against the estimate of about 30,000 in the
+  requirements. The area record books the difference by cause (*Area added behind synthesis*).
+- The store buffer has 24 entries, the low end of the accepted 24 to 32, which the throughput measurement shows is
+  enough for one store per cycle (*Store-buffer size*).
+- ``scan_out`` shows the last flop of each chain outside shift, and its value there is free.
