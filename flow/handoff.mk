@@ -33,9 +33,6 @@ $(1)/handoff/lsu_typ_1p20V_25C.spef: $(1)/final.odb
 $(1)/handoff/lsu_fast_1p32V_m40C.spef: $(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(1)/final_fast.spef $$@
-$(1)/handoff/%.sdc: constraints/%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
 $(1)/handoff/%.limits.toml: signoff/%.limits.toml
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -52,19 +49,33 @@ $(1)/handoff/lsu_pins.csv: $(1)/final.odb flow/handoff_pins.tcl $(HANDOFF_SCRIPT
 	    $(PLACE_ROUTE) flow/handoff_pins.tcl > $(1)/logs/handoff_pins.log 2>&1 || { tail -20 $(1)/logs/handoff_pins.log; exit 1; }
 	@tail -1 $(1)/logs/handoff_pins.log
 
+# Constraints for each mode and corner with the reference registers of that corner's extraction written out, so
+# that they read without the sign-off environment.
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),
+$(1)/handoff/lsu_$(mode)_$(corner).sdc: $(1)/handoff/lsu_$(corner).spef constraints/lsu_$(mode).sdc $(1)/final.odb flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $(1)/logs
+	@env HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) \
+	    $(PLACE_ROUTE) flow/handoff_sdc.tcl > $(1)/logs/handoff_sdc_$(mode)_$(corner).log 2>&1 \
+	    || { tail -20 $(1)/logs/handoff_sdc_$(mode)_$(corner).log; exit 1; }
+	@grep "^reference" $(1)/logs/handoff_sdc_$(mode)_$(corner).log
+))
+
 # The timing models are written without the driving cell, which would otherwise count in every arc.
-$(1)/handoff_func.sdc: constraints/lsu_func.sdc
+$(1)/handoff_%.sdc: constraints/lsu_%.sdc
 	sed '/^set_driving_cell/d' $$< > $$@
 
-$(1)/handoff/lsu_%.lib: $(1)/handoff/lsu_%.spef $(1)/handoff_func.sdc $(1)/final.odb flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),
+$(1)/handoff/$(if $(filter shift,$(mode)),lsu_shift_,lsu_)$(corner).lib: $(1)/handoff/lsu_$(corner).spef $(1)/handoff_$(mode).sdc $(1)/final.odb flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(1)/logs
-	@/usr/bin/time -f "handoff liberty $$*: %e s" env HANDOFF_CORNER=$$* FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) \
-	    $(PLACE_ROUTE) flow/handoff_liberty.tcl > $(1)/logs/handoff_liberty_$$*.log 2>&1 \
-	    || { tail -20 $(1)/logs/handoff_liberty_$$*.log; exit 1; }
-	@tail -1 $(1)/logs/handoff_liberty_$$*.log
+	@/usr/bin/time -f "handoff liberty $(mode) $(corner): %e s" env HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) \
+	    FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) $(PLACE_ROUTE) flow/handoff_liberty.tcl > $(1)/logs/handoff_liberty_$(mode)_$(corner).log 2>&1 \
+	    || { tail -20 $(1)/logs/handoff_liberty_$(mode)_$(corner).log; exit 1; }
+	@tail -1 $(1)/logs/handoff_liberty_$(mode)_$(corner).log
+))
 
-handoff: $(addprefix $(1)/handoff/,lsu.odb lsu.def lsu.gds lsu.v lsu_pg.v lsu.lef lsu_pins.csv lsu_func.sdc lsu_shift.sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/lsu_$(corner).lib $(1)/handoff/lsu_$(corner).spef) \
+handoff: $(addprefix $(1)/handoff/,lsu.odb lsu.def lsu.gds lsu.v lsu_pg.v lsu.lef lsu_pins.csv) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(1)/handoff/,lsu_$(corner).lib lsu_shift_$(corner).lib \
+        lsu_$(corner).spef lsu_func_$(corner).sdc lsu_shift_$(corner).sdc)) \
     $(patsubst signoff/%,$(1)/handoff/%,$(sort signoff/lsu.limits.toml $(wildcard signoff/$(notdir $(1)).limits.toml)))
 endef
 $(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_views,$(build))))

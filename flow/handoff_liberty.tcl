@@ -6,6 +6,8 @@ set handoff $build_dir/handoff
 # Each view is written in a session of its own with only its corner loaded. With several corners in one session the
 # fast view takes the slow clock-to-output, which would hide hold misses at the top.
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set name [dict get {func lsu shift lsu_shift} $mode]
 switch -- $corner {
     slow_1p08V_125C { set libs $slow_libs }
     fast_1p32V_m40C { set libs $fast_libs }
@@ -17,12 +19,12 @@ switch -- $corner {
 }
 
 # TIMING
-# The constraints are the functional ones without set_driving_cell, which would add the driver's delay to every arc.
+# The constraints of the mode without set_driving_cell, which would add the driver's delay to every arc.
 read_db $build_dir/final.odb
 foreach lib $libs { read_liberty $lib }
 set ::clock_tree_built 1
 utl::teeStringBegin
-read_sdc $build_dir/handoff_func.sdc
+read_sdc $build_dir/handoff_$mode.sdc
 set text [utl::teeStringEnd]
 set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
 if {[llength $unmatched]} { error "constraints match nothing: [join $unmatched {; }]" }
@@ -30,4 +32,4 @@ set_propagated_clock [all_clocks]
 read_spef $handoff/lsu_$corner.spef
 
 # MODEL
-write_timing_model -library_name lsu_$corner -cell_name lsu $handoff/lsu_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name lsu $handoff/${name}_$corner.lib

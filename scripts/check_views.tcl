@@ -17,11 +17,13 @@ switch -- $corner {
 }
 
 # CONSTRAINTS
-# The functional constraints as the views were written, with the port delays counted from the clock edge at the
-# ports, so that the flat layout and the view see the same launch and capture times. The view's timing checks carry
-# the block's OCV derates but its delay arcs do not, so the top around it keeps the derates and drops only the
-# exceptions inside the block.
-set source [open $sdc_func]
+# The mode's hand-off constraints at this corner, with the port delays counted from the clock edge at the ports
+# instead of from the reference registers, which the wrapper does not have, so that the flat layout and the view see
+# the same launch and capture times. The view's timing checks carry the block's OCV derates but its delay arcs do not,
+# so the top around it keeps the derates and drops only the exceptions inside the block.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set handoff_sdc $handoff/lsu_${mode}_$corner.sdc
+set source [open $handoff_sdc]
 set lines [split [read $source] \n]
 close $source
 set kept {}
@@ -29,7 +31,7 @@ set crossings 0
 foreach line $lines {
     if {[regexp {^# ([A-Z][A-Z -]+)$} $line -> section]} { set crossings [expr {$section eq "CLOCK CROSSINGS"}] }
     if {[regexp {^(set_driving_cell|source) } $line]} continue
-    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]} $line -> name clock]} {
+    if {[regexp {^set (\w+) \[list -clock (\w+) -reference_pin \[get_pins \{[^\}]+\}\]\]$} $line -> name clock]} {
         lappend kept "set $name {-clock $clock}"
         continue
     }
@@ -37,7 +39,7 @@ foreach line $lines {
     lappend kept $line
 }
 if {[llength [lsearch -all -regexp $kept {^set (core|fabric) \{-clock }]] != 2} {
-    error "check_views: the port budgets' clock references were not found in $sdc_func"
+    error "check_views: the port budgets' reference registers were not found in $handoff_sdc"
 }
 set sdc [file tempfile sdc_file .sdc]
 puts $sdc [join $kept \n]
@@ -55,7 +57,8 @@ if {$side eq "flat"} {
     read_lef $cell_lef
     read_lef $handoff/lsu.lef
     foreach lib $libs { read_liberty $lib }
-    read_liberty [expr {[info exists ::env(VIEW_MODEL)] ? $::env(VIEW_MODEL) : "$handoff/lsu_$corner.lib"}]
+    set view [dict get {func lsu shift lsu_shift} $mode]
+    read_liberty [expr {[info exists ::env(VIEW_MODEL)] ? $::env(VIEW_MODEL) : "$handoff/${view}_$corner.lib"}]
     set ports {}
     set declarations {}
     set netlist [open $build_dir/final.v]
@@ -115,4 +118,4 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 close $file
 if {!$timed} { error "check_views: no port of the $side side is timed" }
-puts "check_views: $side $corner, [expr {$timed}] port slacks in $out"
+puts "check_views: $side $mode $corner, $timed port slacks in $out"

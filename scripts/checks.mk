@@ -31,3 +31,14 @@ view_check: handoff
 
 view_cases: handoff
 	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/view_swap.sh $(BUILD)
+
+# HAND-OFF CONSTRAINTS
+# Each revision's hand-off SDCs read in a fresh timing session with the hand-off netlist and parasitics, and bad
+# inputs: a sourced script, a missing reference register and a crossing that matches nothing.
+.PHONY: handoff_sdc_check handoff_sdc_cases
+handoff_sdc_check: handoff
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_handoff_sdc.sh $(BUILD)
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_handoff_sdc.sh $(ECO_BUILD)
+
+handoff_sdc_cases: handoff
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/handoff_sdc_bad.sh $(BUILD)
