@@ -1,0 +1,20 @@
+# ANTENNAS INTO THE SRAMS
+# Both revisions' GDS under the stricter copy of the kit's antenna deck, side by side, and a bad input that it must
+# reject. The GDS files are prerequisites by absolute path, so that make only checks that they exist and never runs
+# the rules of the main flow that build them (make gds, make eco).
+ANTENNA_THREADS ?= 4
+ANTENNA_DIR := build/antenna
+ANTENNA_BASE_GDS := build/lsu/lsu.gds
+ANTENNA_ECO_GDS := build/lsu_eco/lsu.gds
+
+.PHONY: antenna_strict antenna_cases
+
+antenna_strict: $(abspath $(ANTENNA_BASE_GDS) $(ANTENNA_ECO_GDS))
+	scripts/antenna_strict.sh $(ANTENNA_BASE_GDS) $(TOP) $(ANTENNA_DIR)/base $(ANTENNA_THREADS) & base=$$!; \
+	scripts/antenna_strict.sh $(ANTENNA_ECO_GDS) $(TOP) $(ANTENNA_DIR)/eco $(ANTENNA_THREADS); eco=$$?; \
+	wait $$base; base=$$?; \
+	test $$base -eq 0 && test $$eco -eq 0
+
+# A metal plate on one SRAM input net of the base GDS, which the strict deck must reject.
+antenna_cases: $(abspath $(ANTENNA_BASE_GDS))
+	tests/cases/antenna_plate.sh $(ANTENNA_BASE_GDS) $(TOP) build/lsu/final.def $(ANTENNA_DIR)/cases $(ANTENNA_THREADS)
