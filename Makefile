@@ -10,6 +10,8 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
+include scripts/abstract.mk
+include scripts/antenna.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
 	image equiv early check clock_check eco_clock_check insertion_delay eco_insertion_delay signoff ci clean FORCE
@@ -103,7 +105,14 @@ $(BUILD)/lsu.gds: $(BUILD)/final.odb flow/gds.py
 	@tail -1 $(BUILD)/logs/gds.log
 
 # PICTURE
-image: doc/layout_placed.png doc/layout_routed.png doc/layout_eco_routed.png
+image: doc/layout_floorplan.png doc/layout_placed.png doc/layout_routed.png doc/layout_eco_routed.png
+# The floorplan from the routed layout's shapes and placement density, labelled and drawn without signal wiring.
+doc/layout_floorplan.png: $(BUILD)/final.odb flow/image_floorplan.tcl flow/image_labels.py
+	mkdir -p build/image
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_DIR=build/image $(IMAGE) flow/image_floorplan.tcl > build/image/floorplan.log 2>&1 \
+	    || { tail -20 build/image/floorplan.log; exit 1; }
+	python3 flow/image_labels.py build/image $@
+
 # Cells vanish from a picture narrower than about 1,500 pixels, so it is drawn wide and shrunk.
 doc/layout_placed.png: $(BUILD)/7_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_full.png IMAGE_WIDTH=1600 \
@@ -149,27 +158,37 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 # SIGN-OFF
-# The base flow to GDS and the ECO on its routed layout, the hand-off views of both and their comparison with the
-# layouts, then the project's own checks and sign-off of each revision. Every step runs even when one before it fails,
-# and the target fails if any did. The two sign-off runs go side by side, a minute apart so that their records are not
-# written at once, and each keeps its log in its build folder. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The base flow to GDS and the ECO on its routed layout, the hand-off views of both and their checks, then the
+# project's own checks and sign-off of each revision. Every step runs even when one before it fails, and the target
+# fails if any did. The two sign-off runs go side by side, a minute apart so that their records are not written at
+# once, and each keeps its log in its build folder. The strict antenna deck and its bad input run beside them, since
+# they take about as long. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff_sdc_check || status=1; \
+	$(MAKE) handoff_sdc_cases || status=1; \
 	$(MAKE) view_check || status=1; \
 	$(MAKE) view_cases || status=1; \
+	$(MAKE) abstract_check || status=1; \
+	$(MAKE) abstract_cases || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) clock_check || status=1; \
 	$(MAKE) eco_clock_check || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
+	$(MAKE) antenna_strict > $(BUILD)/logs/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) antenna_cases > $(BUILD)/logs/antenna_cases.log 2>&1 & antenna_cases=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
+	wait $$antenna || status=1; \
+	wait $$antenna_cases || status=1; \
+	grep -hE "^antenna" $(BUILD)/logs/antenna_strict.log $(BUILD)/logs/antenna_cases.log; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log; \
 	exit $$status
 
