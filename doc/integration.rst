@@ -10,8 +10,11 @@ and clocking in the specification (*Load-store unit specification*, Floorplan an
 Each revision's views are in the ``handoff`` folder of its build (``build/lsu`` and ``build/lsu_eco``), made by
 ``make handoff`` after ``make gds`` and ``make eco``. We measured the figures below on the base layout of commit
 2e97349, whose views are in ``build/lsu/handoff``, and on the ECO layout made from it, unless a figure names another
-run. The release run of commit 4d93717 rebuilt both layouts from a clean checkout with DEF files identical to these,
-so the figures hold for release 1.0. Since 2e97349 only the abstract's clock pins and the view check have changed.
+run. The release runs of release 1.0 and 1.0.1 rebuilt both layouts from a clean checkout with DEF files identical
+to these, so the figures hold for both releases. Since 2e97349 the layouts have not changed. Release 1.0 marked the
+abstract's clock pins as clocks and added the view check. Release 1.0.1 adds hand-off SDCs that name their reference
+registers, timing views of the shift mode, and checks of the abstract in a top of its own and of antennas into the
+SRAMs.
 
 Outline and pins
 ----------------
@@ -137,9 +140,11 @@ budgets on ``wb_*`` and on the R and B inputs, so both revisions meet them.
 Every minimum delay is 0 ns. The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output. In
 scan shift every port has 10 ns of a 40 ns period.
 
-The constraints choose the reference register through a script of the sign-off environment, which the hand-off SDCs
-source. A top that times the block without it must name the reference clock pins itself. In the release run sign-off
-chose the following registers, the same in both modes.
+Each hand-off folder holds the constraints of both modes at each corner, ``lsu_func_<corner>.sdc`` and
+``lsu_shift_<corner>.sdc``. They are the committed constraints with the reference register of each clock written out
+by name, and they source nothing, so a top reads them as delivered. ``make handoff`` generates them
+(``flow/handoff_sdc.tcl``) in a timing session of each corner with the routed layout and that corner's hand-off SPEF,
+where the committed constraints pick the register nearest the mean clock arrival. Both modes pick the same registers.
 
 .. list-table::
    :header-rows: 1
@@ -149,21 +154,53 @@ chose the following registers, the same in both modes.
      - ``clk_core``, ECO
      - ``clk_fabric``, both
    * - slow
-     - ``u_tracker.rlist[5]$_DFFE_PP0P_/CLK``
-     - ``u_sb_tags.g_entry[18].g_used.low_r[3]$_DFFE_PP_/CLK``
+     - ``u_axi_port.w_out[16]$_DFFE_PP_/CLK``
+     - ``u_tracker.g_read[5].info_r[0]$_DFFE_PP_/CLK``
      - ``u_ahb_slave.ahb_hrdata[13]$_DFFE_PP_/CLK``
    * - typical
-     - ``u_axi_port.r_port[27]$_DFFE_PP_/CLK``
-     - ``u_tracker.g_read[28].block_r[15]$_DFFE_PP_/CLK``
+     - ``u_tracker.g_read[21].block_r[5]$_DFFE_PP_/CLK``
+     - ``u_cfg_regs.counts[84]$_DFFE_PP0P_/CLK``
      - ``u_ahb_slave.ahb_hrdata[23]$_DFFE_PP_/CLK``
    * - fast
-     - ``u_tracker.g_read[1].slot_r[1]$_DFFE_PP_/CLK``
-     - ``u_sb_tags.g_entry[5].g_used.low_r[3]$_DFFE_PP_/CLK``
-     - ``u_ahb_slave.ahb_hrdata[25]$_DFFE_PP_/CLK``
+     - ``u_sb_tags.g_entry[16].g_used.mask_r[15]$_DFFE_PP_/CLK``
+     - ``u_tracker.g_read[5].slot_r[5]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[29]$_DFFE_PP_/CLK``
 
-A different register near the mean changes port slacks by up to about 0.1 ns, because the clock path that the
-reference shares with each capturing register, and so the pessimism removed on it, changes with it. We saw this when
-our own timing session chose other registers on the base layout.
+Each register's clock arrives within 0.3 ps of its clock's mean at its corner, and the SDC states both figures above
+the line that names it. Sign-off extracts the layout afresh and chose other ``clk_core`` registers in the release run
+of 1.0 (``u_tracker.rlist[5]$_DFFE_PP0P_/CLK`` on the base at slow, for example). A different register near the mean
+changes port slacks by up to about 0.1 ns, because the clock path that the reference shares with each capturing
+register, and so the pessimism removed on it, changes with it. The hand-off SDCs are consistent with the hand-off
+netlist and SPEF, and sign-off's own choice is the one that its figures use.
+
+``make handoff_sdc_check`` reads each hand-off SDC in a fresh timing session with only the kit's libraries, the
+hand-off netlist and the corner's SPEF, and fails on any message while reading, on a sourced file, or where the SDC
+does not name two reference pins. Every SDC of both revisions reads clean. Its worst slacks in that session are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - functional setup, base and ECO (ns)
+     - hold, base and ECO (ns)
+     - shift setup (ns)
+   * - slow
+     - +0.335, +0.338
+     - +0.317, +0.321
+     - +5.873
+   * - typical
+     - +2.112, +2.111
+     - +0.174, +0.175
+     - +6.457
+   * - fast
+     - +2.662, +2.662
+     - +0.087, +0.087
+     - +6.777
+
+Shift hold equals functional hold at each corner. ``make handoff_sdc_cases`` shows the check rejecting the committed
+constraints (which source the script), a copy with a reference register that does not exist, and a copy whose crossing
+matches nothing.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -354,8 +391,9 @@ Timing views
   files differ from it only in their ``*C_UNIT`` line, which scales every capacitance while resistance stays
   nominal. Our extraction reads about 1.5 % more capacitance than sign-off's, mostly on short nets (*Flow timing
   against sign-off*).
-- The views cover the functional mode only. Shift timing at the top comes from ``lsu_shift.sdc`` with the netlist and
-  SPEF.
+- The shift views ``lsu_shift_<corner>.lib`` are written in the same way from the shift constraints, each corner in a
+  session of its own. Their library names carry ``shift``, and the cell is ``lsu`` in both sets, so a top loads one set
+  for each mode.
 - The setup and hold arcs of the inputs carry the constraints' 5 % derates of the paths inside the block, while the
   clock-to-output and clock tree path arcs are nominal, and no arc carries clock uncertainty. We checked this at the
   fast corner in our own timing session on the base layout. The hold arc of ``req_valid`` (0.532 ns at zero slews)
@@ -363,17 +401,18 @@ Timing views
   within 3 ps of the nominal path, against 1.162 ns derated, and its early and late arcs differ by 1 ps. The top
   applies its own uncertainty everywhere and its own derates to the output and clock arcs.
 
-``make view_check`` times each revision's views in a wrapper with the block's ports and compares every port with
-the flat layout and its SPEF at the same corner (``scripts/check_views.tcl``, ``scripts/compare_views.tcl``). Both
-sides read the functional constraints with the port delays counted from the clock edge at the port, and the wrapper
-keeps the 5 % derates, as a top would. It fails where a view reads a port's setup or hold slack more than 5 ps better
-or 20 ps worse than the layout, or times a port that the layout does not. In the release run every port of both revisions agreed within the bounds at every corner. The largest
-differences were 15.5 ps worse on setup (``req_rlist[2]``, slow) and 2.2 ps worse on hold (``ahb_hrdata[22]``, slow),
-and no view read a port better than the layout by more than 1.5 ps. Without the
-top's derates the views read the outputs up to 78 ps better than the layout at the fast corner, so the top must derate
-the views' delay arcs. The port paths do not depend on the exceptions of the clock crossings, which the views leave
-out, since the wrapper has none and still agrees. ``make view_cases`` reads the slow view at the fast corner, which
-the check rejects (setup 2.42 ns worse and hold 2.05 ns better at ``axi_rready``).
+``make view_check`` times each revision's views of both modes in a wrapper with the block's ports and compares every
+port with the flat layout and its SPEF at the same corner (``scripts/check_views.tcl``, ``scripts/compare_views.tcl``).
+Both sides read the mode's hand-off SDC with the port delays counted from the clock edge at the port instead of from
+the reference register, which the wrapper does not have, and the wrapper keeps the 5 % derates, as a top would. It
+fails where a view reads a port's setup or hold slack more than 5 ps better or 20 ps worse than the layout, or times a
+port that the layout does not. Every port of both revisions agreed within the bounds in both modes at every corner.
+The largest differences were 15.5 ps worse on setup (``req_rlist[2]``, slow) and 2.2 ps worse on hold
+(``ahb_hrdata[22]`` in the functional mode and ``ahb_hrdata[30]`` in shift, slow), and no view read a port better than
+the layout by more than 1.5 ps. Without the top's derates the views read the outputs up to 78 ps better than the layout
+at the fast corner, so the top must derate the views' delay arcs. The port paths do not depend on the exceptions of the
+clock crossings, which the views leave out, since the wrapper has none and still agrees. ``make view_cases`` reads the
+slow view at the fast corner, which the check rejects (setup 2.42 ns worse and hold 2.05 ns better at ``axi_rready``).
 
 The figures of the base views at zero slews and the smallest load of each table are as follows. A setup figure is how
 long before the clock edge at the port the data must arrive (a negative figure lets it come after the edge), a hold
@@ -459,7 +498,19 @@ Routing over the block
 The block routes its signals on Metal1 to Metal5, and the SRAMs block Metal1 to Metal4 over their own area. TopMetal1
 carries only the supply straps. The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top may route
 only TopMetal2 across the block. It reaches the pins at the edges, on Metal2 and Metal4 at the north and south edges
-and on Metal3 at the west edge and the ECO's east edge. The abstract carries the antenna areas of each pin.
+and on Metal3 at the west edge and the ECO's east edge. The abstract carries the antenna areas of each pin, except
+for five inputs that drive nothing inside the block (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``axi_bresp[0]`` and
+``axi_rresp[0]``).
+
+``make abstract_check`` places each revision's abstract as a fixed macro in a top of its own, 50 um inside a larger
+die, with a top port facing every signal pin. Global and detailed routing join each port to its pin, and a TopMetal2
+grid of 10 um stripes joins the TopMetal1 straps through TopVia2. The check decodes each net's routed wire and passes
+only with every pin and port reached, every net in one piece, no violation from the detailed router and a via on every
+strap. Both revisions pass: 585 of 585 pins reached, 0 violations, 97 of 97 straps joined (*The LEF abstract in a top
+of its own*). ``make abstract_cases`` shows it rejecting an abstract with an obstruction that reaches 2 um past the west
+edge over its pin row (141 violations). An obstruction inside the outline over a pin goes unseen, because the router
+does not hold a block's obstruction against that block's own pins. The routes are short and straight, and the top was
+not taken through DRC or LVS.
 
 Sign-off status
 ---------------
@@ -488,14 +539,19 @@ Sign-off status
      - SIGNOFF PASS with the release bars, 32 checks, setup +0.333 ns, hold +0.085 ns
 
 DRC (with the extra rules) and LVS on both revisions' GDS are clean: 0 violations, LVS 11 of 11 items, with the
-SRAMs as the kit's black boxes. A stricter antenna deck for nets into the SRAMs found nothing on either GDS
+SRAMs as the kit's black boxes. Sign-off's antenna check reads the SRAMs through their LEF views, so ``make signoff``
+also runs a stricter copy of the kit's antenna deck on both GDS (``make antenna_strict``), in which a net into an SRAM
+gets no credit from a driver that only a higher metal joins. It found nothing on either GDS in all 31 rule categories,
+and ``make antenna_cases`` shows it rejecting a copy of the base GDS with a Metal4 plate on one SRAM data input
 (*Antennas into the SRAMs*).
 
 Open or unchecked
 -----------------
 
-- The abstract has not been read by a top-level router, and no top grid has been joined to the TopMetal1 straps.
-- The hand-off constraints source the sign-off environment's script for the mean clock arrival. A top that reads them
-  needs that script, or the reference registers listed under Port budgets.
+- The abstract was routed in a top of its own with short, straight routes from facing ports. Routing over the block on
+  TopMetal2, and an obstruction inside the outline over a pin, are not checked, and that top had no DRC or LVS.
+- The hand-off SDCs name the reference registers that the hand-off SPEF gives. Sign-off extracts afresh and chose
+  other registers near the mean, so port slacks in a top's session can differ from sign-off's by up to about 0.1 ns.
 - The views were compared with the block's own flat timing in a wrapper, not inside a real top with its own paths
-  and clock tree. The shift mode has no view and was not compared.
+  and clock tree.
+- The stricter antenna deck was not tried on a net that is protected only by a diode of 0.16 um2 or less.

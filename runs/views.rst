@@ -59,8 +59,22 @@ loaded and its SPEF read first, as sign-off does, the ``clk_fabric`` register ma
 typical, but the ``clk_core`` register did not. We kept the constraints as they are, and the integration notes list
 the registers that sign-off chose in the release run.
 
+Hand-off constraints and shift views
+------------------------------------
+
+The hand-off SDCs are now generated for each mode and corner with the reference registers written out by name
+(*Integration of the load-store unit*, Port budgets), and the view check reads them. Both sides still count the port
+delays from the clock edge at the ports, so the figures above did not move. The shift views of both revisions, new
+in this round, agree within the same bounds at every corner, with the same largest differences as the functional
+views: setup 15.5 ps worse at ``req_rlist[2]`` (slow) and hold 2.2 ps worse at ``ahb_hrdata[30]`` (slow). No view of
+either mode read a port more than 1.5 ps better than the layout (``ahb_hrdata[1]`` hold, typical).
+
+Each hand-off SDC was then read in a fresh timing session with only the kit's libraries, the hand-off netlist and
+the corner's SPEF. All twelve read without a message. Copies with a sourced script, a reference register that does
+not exist and a crossing pin that matches nothing were each rejected: the first for its ``source`` line, the second
+because the input delays' reference pin names nothing, and the third because the crossing's pins are not found.
+
 Not checked
 -----------
 
-- The shift mode has no view and was not compared.
 - The views were not read inside a real top with its own clock tree and paths.
