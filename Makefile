@@ -161,8 +161,9 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 # The base flow to GDS and the ECO on its routed layout, the hand-off views of both and their checks, then the
 # project's own checks and sign-off of each revision. Every step runs even when one before it fails, and the target
 # fails if any did. The two sign-off runs go side by side, a minute apart so that their records are not written at
-# once, and each keeps its log in its build folder. The strict antenna deck and its bad input run beside them, since
-# they take about as long. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# once, and each keeps its log in its build folder. The strict antenna deck on both GDS and then its bad input run
+# beside them, since they take about as long; three antenna runs at once with both sign-off runs took the machine
+# past its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
@@ -180,14 +181,13 @@ signoff:
 	$(MAKE) eco_clock_check || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
-	$(MAKE) antenna_strict > $(BUILD)/logs/antenna_strict.log 2>&1 & antenna=$$!; \
-	$(MAKE) antenna_cases > $(BUILD)/logs/antenna_cases.log 2>&1 & antenna_cases=$$!; \
+	{ $(MAKE) antenna_strict > $(BUILD)/logs/antenna_strict.log 2>&1; strict=$$?; \
+	  $(MAKE) antenna_cases > $(BUILD)/logs/antenna_cases.log 2>&1 && exit $$strict; } & antenna=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
 	wait $$antenna || status=1; \
-	wait $$antenna_cases || status=1; \
 	grep -hE "^antenna" $(BUILD)/logs/antenna_strict.log $(BUILD)/logs/antenna_cases.log; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log; \
 	exit $$status
