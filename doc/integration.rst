@@ -537,6 +537,12 @@ Sign-off status
    * - ECO, release run of commit 4d93717 (same layout)
      - ``make signoff``, then ``--release``
      - SIGNOFF PASS with the release bars, 32 checks, setup +0.333 ns, hold +0.085 ns
+   * - base, release run of 1.0.1, commit 84fb4ec (same layout)
+     - ``make signoff``, then ``--release`` (*Release run of 1.0.1*)
+     - SIGNOFF PASS with the release bars, 31 checks, setup +0.330 ns, hold +0.085 ns
+   * - ECO, release run of 1.0.1, commit 84fb4ec (same layout)
+     - ``make signoff``, then ``--release``
+     - SIGNOFF PASS with the release bars, 32 checks, setup +0.333 ns, hold +0.085 ns
 
 DRC (with the extra rules) and LVS on both revisions' GDS are clean: 0 violations, LVS 11 of 11 items, with the
 SRAMs as the kit's black boxes. Sign-off's antenna check reads the SRAMs through their LEF views, so ``make signoff``

@@ -1,5 +1,100 @@
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with hand-off views that stand alone and more checks of them. The layouts, the RTL, the
+constraints and the flow are those of release 1.0, and both revisions rebuild to DEF files identical to those of
+release 1.0.
+
+The release run was ``make signoff`` from a clean checkout of commit 84fb4ec, followed by ``signoff run
+signoff/lsu.toml --release`` and ``signoff run signoff/lsu_eco.toml --release``. Both revisions gave SIGNOFF PASS with
+the release bars, with signoff/pending empty and every figure equal to the record (*Release run of 1.0.1*). The
+sign-off runs inside ``make signoff`` ran the kit's extra DRC rules, which ``--release`` leaves out at this size, and
+both GDS were clean.
+
+Changes
+~~~~~~~
+
+- Each hand-off folder holds the SDC of each mode at each corner (``lsu_func_<corner>.sdc``,
+  ``lsu_shift_<corner>.sdc``), generated from the committed constraints with the reference register of each clock
+  written out by name. They source nothing, and ``make handoff_sdc_check`` reads each one in a fresh timing session
+  with only the hand-off netlist and SPEF. The integration notes list the registers (*Integration of the load-store
+  unit*, Port budgets). The hand-off no longer holds copies of the committed constraints, which source the sign-off
+  environment's script.
+- Liberty views of the shift mode (``lsu_shift_<corner>.lib``) are written beside the functional ones, each corner in
+  a session of its own, and the view comparison covers both modes.
+- ``make abstract_check`` places each revision's LEF abstract in a top of its own, routes every signal pin to a top
+  port and joins the TopMetal1 straps with a TopMetal2 grid (*The LEF abstract in a top of its own*).
+- ``make antenna_strict`` runs the stricter antenna deck for nets into the SRAMs on both GDS, beside the sign-off runs
+  (*Antennas into the SRAMs*).
+- Each new check is seen failing on a bad input: three bad SDCs, an abstract with a blocked pin row, and a GDS with a
+  plate on an SRAM input.
+- The README shows the floorplan (``doc/layout_floorplan.png``), and the routed pictures stay in ``doc/``.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - verdict with ``--release``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+   * - setup slack, slow corner
+     - +0.330 ns
+     - +0.333 ns
+   * - hold slack, fast corner
+     - +0.085 ns
+     - +0.085 ns
+   * - hand-off SDCs read afresh, worst functional setup at slow
+     - +0.335 ns
+     - +0.338 ns
+   * - views against the layout, largest difference, both modes
+     - 15.5 ps worse (setup, ``req_rlist[2]``)
+     - the same
+   * - abstract in a top: pins reached, violations, straps joined
+     - 585 of 585, 0, 97 of 97
+     - 585 of 585, 0, 97 of 97
+   * - strict antenna deck
+     - 0 violations in 31 categories
+     - 0 violations in 31 categories
+   * - DRC and LVS
+     - clean
+     - clean
+
+Block size
+~~~~~~~~~~
+
+The requirements estimate the block at about 30,000 cells. The first synthesis of the full RTL gave 52,834 cells with
+24 store-buffer entries and 55,944 with 32 (*Store-buffer size*), because the region table (shadow and active copies,
+1,920 flops), the read tracker and the store-buffer tags hold most of the 9,456 registers, and every register takes
+a flop with a reset pin. The store buffer was set to 24 entries, the size nearest 30,000 cells, and the specification
+derives the outline from that synthesis (*Load-store unit specification*, Store buffer and Floorplan). The limits plan
+60,000 cells (``cells = 60000``, which allows up to 1.5 times that at synthesis), and the release's 52,297 cells at
+synthesis are 87 % of it. The area record (*Area added behind synthesis*) books only the growth from the synthesized
+netlist to the routed layout, from 894,633 to 1,261,470 um2 of standard cells. The release notes of 1.0 wrongly cited
+it for the difference from the estimate.
+
+Known limits
+~~~~~~~~~~~~
+
+- Sign-off's RTL check settles 300 of 31,203 compare points by random cycles, not by a proof, as in release 1.0.
+- The flow-to-sign-off gap is 34 ps on the frozen layout, against an aim of 30 ps, on the safe side.
+- The hand-off SDCs name the reference registers that the hand-off SPEF gives. Sign-off extracts afresh and chose
+  other registers near the mean, so a top's port slacks can differ from sign-off's by up to about 0.1 ns.
+- The abstract was routed in a top of its own with short, straight routes. Routing over the block on TopMetal2, an
+  obstruction inside the outline over a pin, and DRC or LVS of that top are not checked.
+- The views were compared with the block's flat timing in a wrapper, not inside a real top.
+- The IR drop figure is the block's own share. The SRAMs' fast view is at -55 C.
+- ``scan_out`` shows the last flop of each chain outside shift, and its value there is free.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the ``lsu`` block, the load-store unit of the four-thread RV32 core, hardened flat in IHP SG13G2 at
 137 MHz and handed over in two revisions. The base revision has the AXI R and B pins on the south edge. The ECO
@@ -14,7 +109,7 @@ kit's extra rules for a design of this size. The sign-off runs inside ``make sig
 them, and both GDS were clean.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL in Verilog (23 modules, frozen, with the two changes since the freeze listed in the specification), the
   reference model, the self-checking testbench with its 12 runs, and the Murphi models of the protocol.
@@ -33,7 +128,7 @@ slow, typical and fast corners, the final netlist with and without supplies, the
 and the limits. Netlists, databases, GDS, SPEF and logs are built and never committed.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +155,7 @@ Results
 The README's table gives every target of the requirements against these figures.
 
 Changes since the sign-off of commit 2e97349
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The design, constraints and flow are those of commit 2e97349. Two hand-off changes followed, and the release run
 covers both.
@@ -70,7 +165,7 @@ covers both.
   ``make view_cases`` shows it rejecting the slow view read at the fast corner. Both run in ``make signoff``.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Sign-off's RTL check settles 300 of 31,203 compare points (the SRAM data inputs behind the ECC encoders) by 20,000
   random cycles, not by a proof. The netlist check against synthesis is a full proof.
@@ -89,7 +184,7 @@ Known limits
 - The stricter antenna deck for nets into the SRAMs found nothing on either GDS, but it was not seen failing on a bad
   input.
 - The block has 52,297 cells at synthesis (9,440 registers), against the estimate of about 30,000 in the
-  requirements. The area record books the difference by cause (*Area added behind synthesis*).
+  requirements. Release 1.0.1 corrects the reference that these notes gave for the difference (see there).
 - The store buffer has 24 entries, the low end of the accepted 24 to 32, which the throughput measurement shows is
   enough for one store per cycle (*Store-buffer size*).
 - ``scan_out`` shows the last flop of each chain outside shift, and its value there is free.

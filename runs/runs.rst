@@ -140,6 +140,16 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,060,881 um2
      - *Release*, *Timing views*
+   * - release run of 1.0.1, base and ECO, from a clean checkout
+     - 52,307 cells
+     - whole sign-off and ``--release``
+     - +0.330 / +0.333 ns (sign-off)
+     - 0
+     - +0.085 / +0.085 ns
+     - 0
+     - 0
+     - 2,060,881 um2
+     - *Release run of 1.0.1*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
