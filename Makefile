@@ -1,6 +1,10 @@
 TOP := lsu
 BUILD := build/lsu
-RTL := $(shell cat rtl/lsu.f)
+FLOW_DIR := flow
+SDC_FUNC := constraints/lsu_func.sdc
+SDC_SHIFT := constraints/lsu_shift.sdc
+RTL_LIST := rtl/lsu.f
+RTL := $(shell cat $(RTL_LIST))
 CONFIG := signoff/lsu.toml
 ECO_CONFIG := signoff/lsu_eco.toml
 export FLOW_BUILD := $(BUILD)
@@ -26,28 +30,28 @@ $(BUILD)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl
-INPUTS_synth := tools/synth.tcl constraints/lsu_func.sdc rtl/lsu.f $(RTL)
-INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
-INPUTS_pins := flow/pins.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/1_floorplan.odb
-INPUTS_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/2_pins.odb
-INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/3_scan_swap.odb
-INPUTS_place_global := flow/place_global.tcl flow/trees.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/4_pdn.odb
-INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/5_place_global.odb
-INPUTS_place_detail := flow/place_detail.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/6_scan_stitch.odb
-SDC_BOTH := constraints/lsu_func.sdc constraints/lsu_shift.sdc
-INPUTS_clock_tree := flow/clock_tree.tcl $(FLOW_COMMON) constraints/lsu_func.sdc $(BUILD)/7_place_detail.odb
-INPUTS_repair_tree := flow/repair_tree.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
-INPUTS_route_global := flow/route_global.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
-INPUTS_route_detail := flow/route_detail.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/10_route_global.odb
-INPUTS_route_repair := flow/route_repair.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
-INPUTS_final := flow/final.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/12_route_repair.odb
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl flow/checks.tcl
+INPUTS_synth := tools/synth.tcl $(SDC_FUNC) $(RTL_LIST) $(RTL)
+INPUTS_floorplan := $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
+INPUTS_pins := $(FLOW_DIR)/pins.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/1_floorplan.odb
+INPUTS_scan_swap := $(FLOW_DIR)/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/2_pins.odb
+INPUTS_pdn := $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON) $(BUILD)/3_scan_swap.odb
+INPUTS_place_global := $(FLOW_DIR)/place_global.tcl flow/trees.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/4_pdn.odb
+INPUTS_scan_stitch := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/5_place_global.odb
+INPUTS_place_detail := $(FLOW_DIR)/place_detail.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/6_scan_stitch.odb
+SDC_BOTH := $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_clock_tree := $(FLOW_DIR)/clock_tree.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/7_place_detail.odb
+INPUTS_repair_tree := $(FLOW_DIR)/repair_tree.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
+INPUTS_route_global := $(FLOW_DIR)/route_global.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
+INPUTS_route_detail := $(FLOW_DIR)/route_detail.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/10_route_global.odb
+INPUTS_route_repair := $(FLOW_DIR)/route_repair.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
+INPUTS_final := $(FLOW_DIR)/final.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/12_route_repair.odb
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.sum
 	@mkdir -p $(BUILD)/logs
-	$(SYNTHESIZE) $(BUILD) rtl/lsu.f constraints/lsu_func.sdc $(THREADS) > $(BUILD)/logs/synth.log 2>&1 \
+	$(SYNTHESIZE) $(BUILD) $(RTL_LIST) $(SDC_FUNC) $(THREADS) > $(BUILD)/logs/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area" $(BUILD)/logs/synth.log
 
@@ -56,7 +60,7 @@ define stage
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(2).sum
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $(2)"
-	@/usr/bin/time -f "stage $(2): %e s" $(PLACE_ROUTE) flow/$(2).tcl > $(BUILD)/logs/$(2).log 2>&1 \
+	@/usr/bin/time -f "stage $(2): %e s" $(PLACE_ROUTE) $(FLOW_DIR)/$(2).tcl > $(BUILD)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 endef
 $(eval $(call stage,1_floorplan,floorplan))
