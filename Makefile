@@ -16,6 +16,7 @@ include eco/eco.mk
 include flow/handoff.mk
 include scripts/abstract.mk
 include scripts/antenna.mk
+include grade/grade.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
 	image equiv early check clock_check eco_clock_check insertion_delay eco_insertion_delay signoff ci clean FORCE

@@ -1,0 +1,40 @@
+#!/bin/sh
+# The grade's stage scripts and RTL in its build folder: sources.sh BUILD
+# Each stage script is the flow's with the grade's settings sourced in place of the base's. The RTL is the released
+# RTL with every patch of grade/rtl applied in name order. A file is rewritten only when its content changes.
+build=$1
+[ -n "$build" ] || { echo "usage: sources.sh BUILD"; exit 1; }
+fresh=$build/sources.new
+rm -rf "$fresh" && mkdir -p "$fresh/flow" "$fresh/rtl" || exit 1
+
+# STAGE SCRIPTS
+cat flow/settings.tcl grade/settings.tcl > "$fresh/flow/settings.tcl" || exit 1
+for script in flow/*.tcl; do
+    name=$(basename "$script")
+    [ "$name" = settings.tcl ] && continue
+    sed "s|^source flow/settings.tcl\$|source $build/flow/settings.tcl|" "$script" > "$fresh/flow/$name" || exit 1
+done
+
+# RTL
+for file in $(cat rtl/lsu.f); do
+    cp "$file" "$fresh/rtl/" || exit 1
+done
+sed "s|^rtl/|$build/rtl/|" rtl/lsu.f > "$fresh/rtl/lsu.f" || exit 1
+for patch in $(ls grade/rtl/*.patch 2>/dev/null | sort); do
+    patch --quiet --batch --no-backup-if-mismatch -d "$fresh/rtl" -p1 < "$patch" \
+        || { echo "sources: $patch does not apply to the released RTL"; exit 1; }
+    echo "sources: applied $patch"
+done
+
+# UPDATE
+for folder in flow rtl; do
+    mkdir -p "$build/$folder"
+    for file in "$fresh/$folder"/*; do
+        target=$build/$folder/$(basename "$file")
+        cmp -s "$file" "$target" || cp "$file" "$target" || exit 1
+    done
+    for file in "$build/$folder"/*; do
+        [ -e "$fresh/$folder/$(basename "$file")" ] || rm -f "$file"
+    done
+done
+rm -rf "$fresh"
