@@ -201,7 +201,7 @@ signoff:
 # The testbench with its coverage and mutants, the four-state reset check, the flow through scan stitching with its
 # stage checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched
 # netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed
-# placement.
+# placement; then the 150 MHz grade's placement with its early checks and floorplan targets.
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset_x
@@ -212,6 +212,8 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) grade_early
+	$(MAKE) grade_check
 
 clean:
 	rm -rf $(BUILD)
