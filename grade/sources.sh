@@ -8,11 +8,28 @@ fresh=$build/sources.new
 rm -rf "$fresh" && mkdir -p "$fresh/flow" "$fresh/rtl" || exit 1
 
 # STAGE SCRIPTS
+# A hook grade/flow/STAGE.before_SECTION.tcl goes into the copy of flow/STAGE.tcl ahead of its comment line
+# '# SECTION', which must appear there exactly once.
 cat flow/settings.tcl grade/settings.tcl > "$fresh/flow/settings.tcl" || exit 1
 for script in flow/*.tcl; do
     name=$(basename "$script")
     [ "$name" = settings.tcl ] && continue
     sed "s|^source flow/settings.tcl\$|source $build/flow/settings.tcl|" "$script" > "$fresh/flow/$name" || exit 1
+    for hook in grade/flow/${name%.tcl}.before_*.tcl; do
+        [ -e "$hook" ] || continue
+        section=$(basename "$hook" .tcl | sed 's/^.*\.before_//' | tr _ ' ')
+        count=$(grep -c "^# $section\$" "$fresh/flow/$name")
+        [ "$count" -eq 1 ] || { echo "sources: $hook needs one '# $section' in $script, found $count"; exit 1; }
+        awk -v marker="# $section" -v hook="$hook" '
+            $0 == marker { while ((getline line < hook) > 0) print line; print "" }
+            { print }' "$fresh/flow/$name" > "$fresh/flow/$name.new" && mv "$fresh/flow/$name.new" "$fresh/flow/$name" || exit 1
+        echo "sources: $hook into $name"
+    done
+done
+for hook in grade/flow/*.tcl; do
+    [ -e "$hook" ] || continue
+    stage=$(basename "$hook" | sed 's/\.before_.*//')
+    [ -e "flow/$stage.tcl" ] || { echo "sources: $hook names no stage of flow/"; exit 1; }
 done
 
 # RTL

@@ -150,6 +150,16 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,060,881 um2
      - *Release run of 1.0.1*
+   * - 150 MHz grade trial: released RTL and base flow at 6.67 ns
+     - 53,404 cells
+     - final, flow timing
+     - -1.335 ns
+     - -376 ns
+     - +0.099 ns
+     - 0
+     - 0
+     - 2,097,537 um2
+     - *Trial of the 150 MHz grade*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
