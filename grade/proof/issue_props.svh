@@ -1,0 +1,2 @@
+// ISSUE STATE
+assign check_seq_open = seq_open;
