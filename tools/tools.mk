@@ -1,6 +1,7 @@
 # TOOL COMMANDS
 THREADS ?= 8
 SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_150 = gatesyn tools/synth_150.tcl
 PLACE_ROUTE = laypnr -exit
 REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck
