@@ -32,7 +32,8 @@ $(BUILD)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl flow/checks.tcl
-INPUTS_synth := tools/synth.tcl $(SDC_FUNC) $(RTL_LIST) $(RTL)
+SYNTH_SCRIPTS := tools/synth.tcl
+INPUTS_synth := $(SYNTH_SCRIPTS) $(SDC_FUNC) $(RTL_LIST) $(RTL)
 INPUTS_floorplan := $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
 INPUTS_pins := $(FLOW_DIR)/pins.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/1_floorplan.odb
 INPUTS_scan_swap := $(FLOW_DIR)/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/2_pins.odb
@@ -163,17 +164,19 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 # SIGN-OFF
-# The base flow to GDS and the ECO on its routed layout, the hand-off views of both and their checks, then the
-# project's own checks and sign-off of each revision. Every step runs even when one before it fails, and the target
-# fails if any did. The two sign-off runs go side by side, a minute apart so that their records are not written at
-# once, and each keeps its log in its build folder. The strict antenna deck on both GDS and then its bad input run
-# beside them, since they take about as long; three antenna runs at once with both sign-off runs took the machine
-# past its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The base flow to GDS, the ECO on its routed layout and the 150 MHz grade, the hand-off views of each and their
+# checks, then the project's own checks and sign-off of each configuration. Every step runs even when one before it
+# fails, and the target fails if any did. The base and ECO sign-off runs go side by side, a minute apart so that their
+# records are not written at once, and the grade's follows them; each keeps its log in its build folder. The strict
+# antenna deck on the two 137 MHz GDS and then its bad input run beside them, since they take about as long; three
+# antenna runs at once with two sign-off runs took the machine past its 47 GB. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) eco || status=1; \
+	$(MAKE) grade_gds || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_sdc_check || status=1; \
 	$(MAKE) handoff_sdc_cases || status=1; \
@@ -186,15 +189,18 @@ signoff:
 	$(MAKE) eco_clock_check || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
+	$(MAKE) grade_views || status=1; \
 	{ $(MAKE) antenna_strict > $(BUILD)/logs/antenna_strict.log 2>&1; strict=$$?; \
 	  $(MAKE) antenna_cases > $(BUILD)/logs/antenna_cases.log 2>&1 && exit $$strict; } & antenna=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
+	$(MAKE) grade_signoff || status=1; \
 	wait $$antenna || status=1; \
 	grep -hE "^antenna" $(BUILD)/logs/antenna_strict.log $(BUILD)/logs/antenna_cases.log; \
-	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log \
+	    $(GRADE_BUILD)/logs/signoff.log; \
 	exit $$status
 
 # CI

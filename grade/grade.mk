@@ -6,7 +6,7 @@ GRADE_BUILD ?= build/lsu_150
 GRADE_CONFIG := signoff/lsu_150.toml
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f \
     SDC_FUNC=constraints/lsu_150_func.sdc SDC_SHIFT=constraints/lsu_150_shift.sdc CONFIG=$(GRADE_CONFIG) \
-    HANDOFF_BUILDS=$(GRADE_BUILD)
+    HANDOFF_BUILDS=$(GRADE_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl"
 
 .PHONY: grade_sources grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check
 
@@ -15,3 +15,65 @@ grade_sources:
 
 grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check: grade_%: grade_sources
 	$(GRADE_MAKE) $*
+
+# HAND-OFF AND CHECKS
+# The base's hand-off views, their checks and the own checks, run on the grade's build and RTL. Every step runs even
+# when one before it fails, and the target fails if any did.
+GRADE_ENV = PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS)
+.PHONY: grade_handoff grade_equiv grade_views grade_signoff
+
+grade_handoff grade_equiv: grade_%: grade_sources
+	$(GRADE_MAKE) $(subst grade_,,$@)
+
+grade_views: grade_gds
+	status=0; \
+	$(GRADE_MAKE) handoff || status=1; \
+	$(GRADE_ENV) scripts/check_handoff_sdc.sh $(GRADE_BUILD) || status=1; \
+	$(GRADE_ENV) scripts/check_views.sh $(GRADE_BUILD) || status=1; \
+	$(GRADE_ENV) scripts/check_abstract.sh $(GRADE_BUILD) build/abstract/lsu_150 || status=1; \
+	$(GRADE_MAKE) check || status=1; \
+	env FLOW_BUILD=$(GRADE_BUILD) $(PLACE_ROUTE) $(GRADE_BUILD)/flow/clock_report.tcl > $(GRADE_BUILD)/logs/clock_report.log 2>&1 \
+	    || status=1; sed -n '/^clock clk_core/,$$p' $(GRADE_BUILD)/logs/clock_report.log; \
+	env FLOW_BUILD=$(GRADE_BUILD) $(PLACE_ROUTE) $(GRADE_BUILD)/flow/insertion_delay.tcl > $(GRADE_BUILD)/logs/insertion_delay.log 2>&1 \
+	    || status=1; sed -n '/^clock  *corner/,$$p' $(GRADE_BUILD)/logs/insertion_delay.log; \
+	scripts/scan_shift.sh $(GRADE_BUILD)/final.v $(GRADE_BUILD)/logs/scan_stitch.log $(CHECKS)/scan_shift_150 || status=1; \
+	scripts/reset_x.sh rtl $(GRADE_BUILD)/rtl/lsu.f $(CHECKS)/reset_x_rtl_150 || status=1; \
+	scripts/reset_x.sh netlist $(GRADE_BUILD)/synth.v $(CHECKS)/reset_x_netlist_150 || status=1; \
+	exit $$status
+
+grade_signoff:
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1
+
+# RESTRUCTURING
+# The patches after the reviewed ones change only the logic between the same registers. The grade's RTL is proven
+# equal to a synthesis of the reviewed patches alone, and a copy with two freed-ID selects swapped must fail.
+GRADE_REVIEWED := grade/rtl/01_head_flags.patch grade/rtl/02_shallow_compares.patch grade/rtl/03_id_choice.patch
+GRADE_REVIEWED_BUILD := build/lsu_150_reviewed
+GRADE_BROKEN_BUILD := build/lsu_150_broken
+.PHONY: grade_restructure grade_restructure_cases
+
+# The reviewed netlist is left as it is while the other RTL is read against it (make -o), since its stamp would
+# otherwise rebuild it from that RTL.
+GRADE_REVIEWED_SYNTH = GRADE_PATCHES="$(GRADE_REVIEWED)" grade/sources.sh $(GRADE_REVIEWED_BUILD) && \
+    $(MAKE) synth BUILD=$(GRADE_REVIEWED_BUILD) RTL_LIST=$(GRADE_REVIEWED_BUILD)/rtl/lsu.f SDC_FUNC=constraints/lsu_150_func.sdc
+GRADE_REVIEWED_EQUIV = rm -f $(GRADE_REVIEWED_BUILD)/equiv/pass && \
+    $(MAKE) -o $(GRADE_REVIEWED_BUILD)/synth.v $(GRADE_REVIEWED_BUILD)/equiv/pass BUILD=$(GRADE_REVIEWED_BUILD) \
+    EQUIV_NETLIST=$(GRADE_REVIEWED_BUILD)/synth.v
+
+grade_restructure: grade_sources
+	$(GRADE_REVIEWED_SYNTH)
+	$(GRADE_REVIEWED_EQUIV) RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f
+	@echo "restructure: the grade's RTL equals the reviewed patches' synthesis"
+
+grade_restructure_cases: grade_sources
+	$(GRADE_REVIEWED_SYNTH)
+	rm -rf $(GRADE_BROKEN_BUILD) && mkdir -p $(GRADE_BROKEN_BUILD)
+	sed "s|$(GRADE_BUILD)/rtl/|$(GRADE_BROKEN_BUILD)/rtl/|" $(GRADE_BUILD)/rtl/lsu.f > $(GRADE_BROKEN_BUILD)/lsu.f
+	cp -r $(GRADE_BUILD)/rtl $(GRADE_BROKEN_BUILD)/rtl
+	grep -q 'dec_sel\[n\] ? high_freed : (dec_sel\[m\] ? low_freed' $(GRADE_BROKEN_BUILD)/rtl/lsu_tracker.v
+	sed -i 's/dec_sel\[n\] ? high_freed : (dec_sel\[m\] ? low_freed/dec_sel[m] ? high_freed : (dec_sel[n] ? low_freed/' \
+	    $(GRADE_BROKEN_BUILD)/rtl/lsu_tracker.v
+	if $(GRADE_REVIEWED_EQUIV) RTL_LIST=$(GRADE_BROKEN_BUILD)/lsu.f > $(GRADE_BROKEN_BUILD)/equiv.log 2>&1; then \
+	    echo "restructure case: FAIL, the swapped freed-ID select was found equal"; exit 1; fi
+	@grep -m1 "Verdict" $(GRADE_REVIEWED_BUILD)/equiv/equiv.log
+	@echo "restructure case: PASS, the swapped freed-ID select was rejected"

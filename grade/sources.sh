@@ -26,6 +26,10 @@ for script in flow/*.tcl; do
         echo "sources: $hook into $name"
     done
 done
+# The clock reports read the mode constraints, so they take the grade's settings too.
+for script in scripts/clock_report.tcl scripts/insertion_delay.tcl; do
+    sed "s|^source flow/settings.tcl\$|source $build/flow/settings.tcl|" "$script" > "$fresh/flow/$(basename "$script")" || exit 1
+done
 for hook in grade/flow/*.tcl; do
     [ -e "$hook" ] || continue
     stage=$(basename "$hook" | sed 's/\.before_.*//')
@@ -37,7 +41,8 @@ for file in $(cat rtl/lsu.f); do
     cp "$file" "$fresh/rtl/" || exit 1
 done
 sed "s|^rtl/|$build/rtl/|" rtl/lsu.f > "$fresh/rtl/lsu.f" || exit 1
-for patch in $(ls grade/rtl/*.patch 2>/dev/null | sort); do
+# GRADE_PATCHES, if set, names the patches to apply in place of all of them.
+for patch in ${GRADE_PATCHES:-$(ls grade/rtl/*.patch 2>/dev/null | sort)}; do
     patch --quiet --batch --no-backup-if-mismatch -d "$fresh/rtl" -p1 < "$patch" \
         || { echo "sources: $patch does not apply to the released RTL"; exit 1; }
     echo "sources: applied $patch"

@@ -41,3 +41,98 @@ foreach macro [$block getInsts] {
         $name $arrival [llength $registers] $earliest $moves]
 }
 
+
+# LATE FLAG CLOCKS
+# The head-match flags load from a compare against the request inputs and have most of a nanosecond to spare after
+# them, so their clock comes later by a chain of clock buffers. A flag behind a clock gate that drives only flags is
+# delayed at the gate's clock pin, and any other flag at its own. Each chain grows until its sinks arrive the given
+# delay after they did on the balanced tree, but no later than the given margin after the registers' mean arrival,
+# because sign-off holds registers on port paths near the mean.
+set master [[ord::get_db] findMaster $late_clock_buffer]
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {$cell eq $::clock_gate_cell} { return $inst }
+        if {![string match sg13g2_buf_* $cell]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+proc leaves_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[leaves_below [[$inst findITerm X] getNet]]
+        } else {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+set arrivals {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] getName] eq $clock_gate_cell} continue
+    if {![catch { clock_arrival [get_pins [$inst getName]/CLK] } arrival]} { lappend arrivals $arrival }
+}
+set total 0.0
+foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+set latest [expr {$total / [llength $arrivals] + $late_clock_mean_margin}]
+puts [format "late clock: %d registers, mean arrival %.4f ns, latest allowed %.4f ns" [llength $arrivals] \
+    [expr {$latest - $late_clock_mean_margin}] $latest]
+set chain 0
+foreach {pattern delay} $late_clock_registers {
+    set flags [lmap inst [$block getInsts] {
+        expr {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+    }]
+    if {[llength $flags] == 0} { error "late clocks: no register matches $pattern" }
+    set names [lmap inst $flags { $inst getName }]
+    set sinks {}
+    set measured {}
+    foreach inst $flags {
+        set gate [gate_above [$inst findITerm CLK]]
+        set sink [$inst findITerm CLK]
+        if {$gate ne ""} {
+            set others [lmap leaf [leaves_below [[$gate findITerm GCLK] getNet]] { expr {$leaf in $names ? [continue] : $leaf} }]
+            if {[llength $others] == 0} { set sink [$gate findITerm CLK] }
+        }
+        dict set sinks $sink [[$sink getNet] getName]
+        dict lappend measured $sink [get_pins [$inst getName]/CLK]
+    }
+    set groups {}
+    dict for {sink net} $sinks { dict lappend groups $net $sink }
+    dict for {net members} $groups {
+        set pins [concat {*}[lmap sink $members { dict get $measured $sink }]]
+        set target [expr {min([tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]] + $delay, $latest)}]
+        set source [[lindex $members 0] getNet]
+        lassign [[[lindex $members 0] getInst] getLocation] x y
+        set stages 0
+        while {[tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]] + $late_clock_step < $target} {
+            if {$stages == $late_clock_stages} { error "late clocks: $pattern under $net still early after $stages buffers" }
+            set buffer [odb::dbInst_create $block $master late_clock_[incr chain]]
+            set output [odb::dbNet_create $block late_clock_net_$chain]
+            $output setSigType CLOCK
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $output
+            foreach sink $members {
+                $sink disconnect
+                $sink connect $output
+            }
+            set source $output
+            incr stages
+            estimate_parasitics -placement
+        }
+        puts [format "late clock: %d sinks of %s under %s, %d buffers, %.4f ns" [llength $members] $pattern $net $stages \
+            [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]]
+    }
+}
+global_connect
