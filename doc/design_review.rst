@@ -200,3 +200,127 @@ A reading of the frozen RTL against the requirements and the mutant results foun
        on an uncorrectable error. The flops that carried the tag strobes to W are gone; the tags
        keep their strobes for the forwarding decision.
      - ``strobes``, in the run ``ecc,strobes`` (fails with the row merge forced on)
+
+Review of the 150 MHz grade changes
+-----------------------------------
+
+The head flags, region match bits, shallow compares and one-hot ID choice of the 150 MHz grade
+change the microarchitecture, so they were reviewed before layout by a reader who had no part in
+them and had only the requirements, this specification and the change. The reader ran the released
+testbench on the patched RTL (all runs and random seeds 1 to 40), a lockstep wrapper that compares
+every output of the released and patched units each cycle and checks each flag against a fresh
+compare, four directed scratch runs, mutants of the patched side, SAT proofs of the shallow
+compares, and the four-state reset check. Synthesis, layout and equivalence were not part of the
+review. The lockstep result covers the simulated traffic only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The head's thread and block change at an edge in three ways: entry0 loads, a two-piece pop
+       turns to its second piece, or a popped second piece leaves the buffer empty. Each raises
+       ``head_change`` with the right target.
+     - none
+     - none
+     - ``forward``, ``pushpop``, ``workload``, ``random`` fail on mutants that drop a way; lockstep
+       invariants in 57 runs
+   * - V2
+     - An apply while a pop waits at its second piece must load the match bits for the second
+       block under the shadow table (every beat faults, or a new device region).
+     - none
+     - none
+     - scratch runs only; no released run reaches it (V13)
+   * - V3
+     - An apply at the edge where an operation enters the empty request buffer must compare the
+       input block under the shadow table. Issue is always held at an apply edge, so no other head
+       change meets it.
+     - none
+     - none
+     - scratch run only; no released run reaches it (V13); grade proof (apply never meets issue)
+   * - V4
+     - After a reset, an apply before the first operation loads the match bits from an entry0 that
+       was never loaded, so all four bits of ``axi_arid`` are X while ``axi_arvalid`` is low
+       (two bits in the released design) until the first operation. No transfer is affected.
+     - minor
+     - Open. The fix is to load the match bits on an apply only with a head present
+       (``head_change | (apply & valid0)``); it is not applied.
+     - lockstep ``forward`` and ``regions`` (idle payload differences only); four-state reset
+       check passes
+   * - V5
+     - An entry allocated at the edge where the head changes takes the present head's compare, so
+       a load sees a store of its block accepted the cycle before.
+     - none
+     - none
+     - ``workload`` (1,476 tag allocations at a head change); mutants fail ``forward``,
+       ``ordering``, ``pushpop``
+   * - V6
+     - A tag entry freed and reallocated at one edge with the ring full; the tracker never reuses
+       an entry freed that cycle.
+     - none
+     - none
+     - ``workload``, ``strobes``; lockstep
+   * - V7
+     - Flags of invalid entries have no reset and are masked by the entry's valid bit; no X leaves
+       the tags or the tracker after reset.
+     - none
+     - none
+     - ``reset_core``, ``reset_fabric``, ``reset_both``; four-state reset check
+   * - V8
+     - The ``revert`` term and the flag set at an allocation without a head change only keep the
+       idle AR payload equal to the released design's.
+     - none
+     - none
+     - mutants without them differ in idle payload only
+   * - V9
+     - The match bits reset to entry 15 alone, which is never read with a valid head; an apply
+       with a waiting head reloads them from the shadow table.
+     - none
+     - none
+     - ``regions``, ``random`` (mutants fail); scratch run of 150 applies
+   * - V10
+     - The registered lowest free read entry when an entry frees and another is taken in one cycle,
+       and when the tracker is full.
+     - none
+     - none
+     - invariant in lockstep; ``workload`` (1,266 such cycles); grade proof
+   * - V11
+     - The one-hot ID choice has exactly one bit and keeps the lowest index on a tie, as rule 3 of
+       *ID choice*.
+     - none
+     - none
+     - ``workload``, ``strobes`` (choices by fewest count); grade proof
+   * - V12
+     - The bound compare tree, the pop block decrement and the prefix-OR lowest free entry equal
+       the released expressions.
+     - none
+     - none
+     - SAT proofs, each seen to fail on a wrong miter; grade proof
+   * - V13
+     - The released testbench never reaches the apply cases of V2 and V3, and its model cannot
+       judge an apply under traffic, so mutants of those two branches survive every released run.
+     - minor
+     - Open. Directed runs for both cases with an oracle for the copy edge are the tests that
+       would catch them; the testbench is locked and they are not added.
+     - grade proof of the head contract; scratch runs
+   * - V14
+     - The flag compares moved from the issue loop onto the request inputs (``req_addr``,
+       ``req_rlist``, ``req_valid``), with about 72 compare sites and the region table's
+       shadow-or-active multiplexer behind them.
+     - minor
+     - Measured in layout: the request-input class was the worst at -0.273 ns, and the flags'
+       clocks now arrive later (see the specification's list of grade changes).
+     - grade layout runs
+   * - O1
+     - In the released RTL, unchanged by the grade, a read at the head stalls for one cycle when all
+       32 read entries are valid and one frees in that cycle, because ``rd_full`` does not count
+       the entry being freed. The IDs freed that cycle are seen by issue, as *ID choice* states.
+     - minor
+     - Open. Either *Issue stalls* states that a full tracker frees for the next cycle, or
+       ``rd_full`` counts the freed entry, which changes port behaviour and needs its own review.
+     - scratch run with the tracker kept full (615 such cycles)
