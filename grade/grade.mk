@@ -6,7 +6,8 @@ GRADE_BUILD ?= build/lsu_150
 GRADE_CONFIG := signoff/lsu_150.toml
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f \
     SDC_FUNC=constraints/lsu_150_func.sdc SDC_SHIFT=constraints/lsu_150_shift.sdc CONFIG=$(GRADE_CONFIG) \
-    HANDOFF_BUILDS=$(GRADE_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl"
+    HANDOFF_BUILDS=$(GRADE_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl" \
+    REPAIR_SCRIPTS="tools/repair.tcl tools/repair_150.tcl"
 
 .PHONY: grade_sources grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check
 
@@ -28,6 +29,8 @@ grade_handoff grade_equiv: grade_%: grade_sources
 grade_views: grade_gds
 	status=0; \
 	$(GRADE_MAKE) handoff || status=1; \
+	if cmp -s $(GRADE_BUILD)/handoff/lsu_pins.csv doc/pins_base.csv; then echo "pins: the grade's pins are the base's"; \
+	    else echo "pins: FAIL, $(GRADE_BUILD)/handoff/lsu_pins.csv differs from doc/pins_base.csv"; status=1; fi; \
 	$(GRADE_ENV) scripts/check_handoff_sdc.sh $(GRADE_BUILD) || status=1; \
 	$(GRADE_ENV) scripts/check_views.sh $(GRADE_BUILD) || status=1; \
 	$(GRADE_ENV) scripts/check_abstract.sh $(GRADE_BUILD) build/abstract/lsu_150 || status=1; \
