@@ -33,6 +33,7 @@ $(BUILD)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl flow/checks.tcl
 SYNTH_SCRIPTS := tools/synth.tcl
+REPAIR_SCRIPTS := tools/repair.tcl
 INPUTS_synth := $(SYNTH_SCRIPTS) $(SDC_FUNC) $(RTL_LIST) $(RTL)
 INPUTS_floorplan := $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
 INPUTS_pins := $(FLOW_DIR)/pins.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/1_floorplan.odb
@@ -43,10 +44,10 @@ INPUTS_scan_stitch := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) $(B
 INPUTS_place_detail := $(FLOW_DIR)/place_detail.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/6_scan_stitch.odb
 SDC_BOTH := $(SDC_FUNC) $(SDC_SHIFT)
 INPUTS_clock_tree := $(FLOW_DIR)/clock_tree.tcl $(FLOW_COMMON) $(SDC_FUNC) $(BUILD)/7_place_detail.odb
-INPUTS_repair_tree := $(FLOW_DIR)/repair_tree.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
-INPUTS_route_global := $(FLOW_DIR)/route_global.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
+INPUTS_repair_tree := $(FLOW_DIR)/repair_tree.tcl $(REPAIR_SCRIPTS) $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/8_clock_tree.odb
+INPUTS_route_global := $(FLOW_DIR)/route_global.tcl $(REPAIR_SCRIPTS) $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/9_repair_tree.odb
 INPUTS_route_detail := $(FLOW_DIR)/route_detail.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/10_route_global.odb
-INPUTS_route_repair := $(FLOW_DIR)/route_repair.tcl tools/repair.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
+INPUTS_route_repair := $(FLOW_DIR)/route_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/11_route_detail.odb
 INPUTS_final := $(FLOW_DIR)/final.tcl $(FLOW_COMMON) $(SDC_BOTH) $(BUILD)/12_route_repair.odb
 
 # SYNTHESIS
