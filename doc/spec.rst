@@ -560,3 +560,46 @@ Changes after the freeze:
      - the worst sign-off setup paths of the frozen layout ran from the R skid register through
        the ID match and the whole (96,88) encode into the ROB write codeword
 
+150 MHz grade
+-------------
+
+The 150 MHz grade ``lsu_150`` is the base revision with ``clk_core`` at 6.67 ns. Its RTL is the
+released RTL with the patches below, applied by make to a copy in the grade's build folder. Every
+behaviour at the ports is unchanged, cycle for cycle, including the two single-cycle loops: a load's
+forwarding check sees a store accepted the cycle before, and issue sees the IDs freed that cycle.
+The first three patches add state and were reviewed before use (*Design review*, section *Review
+of the 150 MHz grade changes*). The later patches change only the logic between the same
+registers, and the grade's RTL is proven equal to a synthesis of the first three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - reason
+   * - head flags
+     - Every read tracker entry and every store-buffer tag keeps a flag that says it has the same
+       thread and block as the head of issue. The flags load at each edge where the head changes,
+       from a compare against the block that the head has after the edge. The region table keeps
+       its 16 match bits in flops, loaded the same way from the table that is active after the
+       edge. The request port gives that target block for every way the head can change.
+     - The trial's worst class was the issue loop (-1.335 ns): the head block's multiplexer fed
+       56 compares and the region lookup in the issue cycle.
+   * - shallow compares
+     - The region bounds are compared by a tree of greater and equal pairs, the block below the
+       request address is formed without a borrow chain, and the tracker finds its lowest free
+       entry by a prefix OR.
+     - Synthesis built all three as ripple chains; the region compare was 2.1 ns of the worst
+       estimated path.
+   * - one-hot ID choice
+     - The tracker uses the chosen ID one-hot for its busy counts, list bits and pointers, and keeps
+       the index of the lowest free read entry in flops.
+     - This removes the 16:1 multiplexers and decoders behind the chosen ID from the issue loop.
+   * - freed-ID choice
+     - The freed IDs are decoded per ID from the R and B port registers and their own list bits.
+       Each pair of busy counts is compared without, with the lower and with the higher ID
+       decremented, and the freed ID only selects among the results. Matches, waits and the next
+       free entry are formed with and without the entry being freed, and the free selects.
+     - After the first three patches the freed-ID loop was the worst class: the R skid register
+       through the ID lookup, the count decrement and the pairwise compare into the read entries'
+       next pointers, about 55 cells deep.
