@@ -33,6 +33,7 @@ $(BUILD)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl flow/checks.tcl
 SYNTH_SCRIPTS := tools/synth.tcl
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 REPAIR_SCRIPTS := tools/repair.tcl
 INPUTS_synth := $(SYNTH_SCRIPTS) $(SDC_FUNC) $(RTL_LIST) $(RTL)
 INPUTS_floorplan := $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
@@ -144,7 +145,7 @@ early: $(BUILD)/6_scan_stitch.odb
 	signoff run $(CONFIG) --early $(BUILD)/6_scan_stitch.def
 
 check: $(BUILD)/7_place_detail.odb
-	$(PLACE_ROUTE) scripts/check_floorplan.tcl
+	$(PLACE_ROUTE) $(FLOORPLAN_CHECK)
 
 clock_check: $(BUILD)/final.odb
 	$(PLACE_ROUTE) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
@@ -191,6 +192,9 @@ signoff:
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
 	$(MAKE) grade_views || status=1; \
+	$(MAKE) grade_proof || status=1; \
+	$(MAKE) grade_restructure || status=1; \
+	$(MAKE) grade_restructure_cases || status=1; \
 	{ $(MAKE) antenna_strict > $(BUILD)/logs/antenna_strict.log 2>&1; strict=$$?; \
 	  $(MAKE) antenna_cases > $(BUILD)/logs/antenna_cases.log 2>&1 && exit $$strict; } & antenna=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \

@@ -7,7 +7,8 @@ GRADE_CONFIG := signoff/lsu_150.toml
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f \
     SDC_FUNC=constraints/lsu_150_func.sdc SDC_SHIFT=constraints/lsu_150_shift.sdc CONFIG=$(GRADE_CONFIG) \
     HANDOFF_BUILDS=$(GRADE_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl" \
-    REPAIR_SCRIPTS="tools/repair.tcl tools/repair_150.tcl"
+    REPAIR_SCRIPTS="tools/repair.tcl tools/repair_150.tcl" \
+    FLOORPLAN_CHECK=$(GRADE_BUILD)/flow/check_floorplan.tcl
 
 .PHONY: grade_sources grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check
 
@@ -53,7 +54,7 @@ grade_signoff:
 GRADE_REVIEWED := grade/rtl/01_head_flags.patch grade/rtl/02_shallow_compares.patch grade/rtl/03_id_choice.patch
 GRADE_REVIEWED_BUILD := build/lsu_150_reviewed
 GRADE_BROKEN_BUILD := build/lsu_150_broken
-.PHONY: grade_restructure grade_restructure_cases
+.PHONY: grade_restructure grade_restructure_cases grade_proof
 
 # The reviewed netlist is left as it is while the other RTL is read against it (make -o), since its stamp would
 # otherwise rebuild it from that RTL.
@@ -80,3 +81,7 @@ grade_restructure_cases: grade_sources
 	    echo "restructure case: FAIL, the swapped freed-ID select was found equal"; exit 1; fi
 	@grep -m1 "Verdict" $(GRADE_REVIEWED_BUILD)/equiv/equiv.log
 	@echo "restructure case: PASS, the swapped freed-ID select was rejected"
+
+# The head-flag proof of the reviewed patches, and its broken flag update that must fail.
+grade_proof:
+	GRADE_PATCHES="$(GRADE_REVIEWED)" grade/proof/run.sh $(GRADE_BUILD)/proof

@@ -11,7 +11,8 @@ rm -rf "$fresh" && mkdir -p "$fresh/flow" "$fresh/rtl" || exit 1
 # A hook grade/flow/STAGE.before_SECTION.tcl goes into the copy of flow/STAGE.tcl ahead of its comment line
 # '# SECTION', which must appear there exactly once.
 cat flow/settings.tcl grade/settings.tcl > "$fresh/flow/settings.tcl" || exit 1
-for script in flow/*.tcl; do
+# The clock reports and the floorplan check read the grade's settings too.
+for script in flow/*.tcl scripts/clock_report.tcl scripts/insertion_delay.tcl scripts/check_floorplan.tcl; do
     name=$(basename "$script")
     [ "$name" = settings.tcl ] && continue
     sed "s|^source flow/settings.tcl\$|source $build/flow/settings.tcl|" "$script" > "$fresh/flow/$name" || exit 1
@@ -26,14 +27,10 @@ for script in flow/*.tcl; do
         echo "sources: $hook into $name"
     done
 done
-# The clock reports read the mode constraints, so they take the grade's settings too.
-for script in scripts/clock_report.tcl scripts/insertion_delay.tcl; do
-    sed "s|^source flow/settings.tcl\$|source $build/flow/settings.tcl|" "$script" > "$fresh/flow/$(basename "$script")" || exit 1
-done
 for hook in grade/flow/*.tcl; do
     [ -e "$hook" ] || continue
     stage=$(basename "$hook" | sed 's/\.before_.*//')
-    [ -e "flow/$stage.tcl" ] || { echo "sources: $hook names no stage of flow/"; exit 1; }
+    [ -e "flow/$stage.tcl" ] || [ -e "scripts/$stage.tcl" ] || { echo "sources: $hook names no script of flow/ or scripts/"; exit 1; }
 done
 
 # RTL

@@ -42,10 +42,10 @@ foreach macro [$block getInsts] {
 }
 
 
-# LATE FLAG CLOCKS
-# The head-match flags load from a compare against the request inputs and have most of a nanosecond to spare after
-# them, so their clock comes later by a chain of clock buffers. A flag behind a clock gate that drives only flags is
-# delayed at the gate's clock pin, and any other flag at its own. Each chain grows until its sinks arrive the given
+# LATE CLOCKS
+# The head-match flags load from a compare against the request inputs and have time to spare after them, so their
+# clock comes later by a chain of clock buffers. A register behind a clock gate that drives only the group is
+# delayed at the gate's clock pin, and any other at its own. Each chain grows until its registers arrive the given
 # delay after they did on the balanced tree, but no later than the given margin after the registers' mean arrival,
 # because sign-off holds registers on port paths near the mean.
 set master [[ord::get_db] findMaster $late_clock_buffer]
@@ -89,14 +89,14 @@ puts [format "late clock: %d registers, mean arrival %.4f ns, latest allowed %.4
     [expr {$latest - $late_clock_mean_margin}] $latest]
 set chain 0
 foreach {pattern delay} $late_clock_registers {
-    set flags [lmap inst [$block getInsts] {
+    set group [lmap inst [$block getInsts] {
         expr {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
     }]
-    if {[llength $flags] == 0} { error "late clocks: no register matches $pattern" }
-    set names [lmap inst $flags { $inst getName }]
+    if {[llength $group] == 0} { error "late clocks: no register matches $pattern" }
+    set names [lmap inst $group { $inst getName }]
     set sinks {}
     set measured {}
-    foreach inst $flags {
+    foreach inst $group {
         set gate [gate_above [$inst findITerm CLK]]
         set sink [$inst findITerm CLK]
         if {$gate ne ""} {
