@@ -168,11 +168,11 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 # SIGN-OFF
 # The base flow to GDS, the ECO on its routed layout and the 150 MHz grade, the hand-off views of each and their
 # checks, then the project's own checks and sign-off of each configuration. Every step runs even when one before it
-# fails, and the target fails if any did. The base and ECO sign-off runs go side by side, a minute apart so that their
-# records are not written at once, and the grade's follows them; each keeps its log in its build folder. The strict
-# antenna deck on the two 137 MHz GDS and then its bad input run beside them, since they take about as long; three
-# antenna runs at once with two sign-off runs took the machine past its 47 GB. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# fails, and the target fails if any did. The three sign-off runs go side by side, a minute apart so that their
+# records are not written at once, and each keeps its log in its build folder. Beside them run the grade's RTL proofs
+# and the strict antenna deck, on the two 137 MHz GDS and then on its bad input, one at a time: each sign-off run
+# holds about 12 GB while its DRC runs, and three antenna runs at once with two sign-off runs took the machine past
+# its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
@@ -192,18 +192,21 @@ signoff:
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
 	$(MAKE) grade_views || status=1; \
-	$(MAKE) grade_proof || status=1; \
-	$(MAKE) grade_restructure || status=1; \
-	$(MAKE) grade_restructure_cases || status=1; \
-	{ $(MAKE) antenna_strict > $(BUILD)/logs/antenna_strict.log 2>&1; strict=$$?; \
-	  $(MAKE) antenna_cases > $(BUILD)/logs/antenna_cases.log 2>&1 && exit $$strict; } & antenna=$$!; \
+	{ proofs=0; for target in grade_proof grade_restructure grade_restructure_cases grade_input_proof; do \
+	    $(MAKE) $$target || proofs=1; done; exit $$proofs; } > $(GRADE_BUILD)/logs/grade_proofs.log 2>&1 & proofs=$$!; \
+	{ strict=0; $(MAKE) antenna_strict ANTENNA_SERIAL=1 || strict=1; $(MAKE) antenna_cases || strict=1; exit $$strict; } \
+	    > $(BUILD)/logs/antenna.log 2>&1 & antenna=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
+	sleep 60; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	wait $$eco || status=1; \
 	wait $$base || status=1; \
-	$(MAKE) grade_signoff || status=1; \
 	wait $$antenna || status=1; \
-	grep -hE "^antenna" $(BUILD)/logs/antenna_strict.log $(BUILD)/logs/antenna_cases.log; \
+	wait $$proofs || status=1; \
+	grep -hE "^(proof|restructure)" $(GRADE_BUILD)/logs/grade_proofs.log; \
+	grep -hE "^antenna" $(BUILD)/logs/antenna.log; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log \
 	    $(GRADE_BUILD)/logs/signoff.log; \
 	exit $$status

@@ -49,31 +49,37 @@ grade_signoff:
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1
 
 # RESTRUCTURING
-# The patches after the reviewed ones change only the logic between the same registers. The grade's RTL is proven
-# equal to a synthesis of the reviewed patches alone, and a copy with two freed-ID selects swapped must fail.
+# The patches after the reviewed ones change only the logic between the same registers. The freed-ID patch is proven
+# equal to a synthesis of the reviewed patches alone, and a copy with two of its selects swapped must fail. The
+# request-input patch has a proof of its own, since its flags agree only in the states that the request port reaches.
 GRADE_REVIEWED := grade/rtl/01_head_flags.patch grade/rtl/02_shallow_compares.patch grade/rtl/03_id_choice.patch
+GRADE_FREED := $(GRADE_REVIEWED) grade/rtl/04_freed_id.patch
 GRADE_REVIEWED_BUILD := build/lsu_150_reviewed
+GRADE_FREED_BUILD := build/lsu_150_freed
 GRADE_BROKEN_BUILD := build/lsu_150_broken
-.PHONY: grade_restructure grade_restructure_cases grade_proof
+.PHONY: grade_restructure grade_restructure_cases grade_proof grade_input_proof
 
 # The reviewed netlist is left as it is while the other RTL is read against it (make -o), since its stamp would
 # otherwise rebuild it from that RTL.
 GRADE_REVIEWED_SYNTH = GRADE_PATCHES="$(GRADE_REVIEWED)" grade/sources.sh $(GRADE_REVIEWED_BUILD) && \
-    $(MAKE) synth BUILD=$(GRADE_REVIEWED_BUILD) RTL_LIST=$(GRADE_REVIEWED_BUILD)/rtl/lsu.f SDC_FUNC=constraints/lsu_150_func.sdc
+    $(MAKE) synth BUILD=$(GRADE_REVIEWED_BUILD) RTL_LIST=$(GRADE_REVIEWED_BUILD)/rtl/lsu.f SDC_FUNC=constraints/lsu_150_func.sdc \
+    SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl"
 GRADE_REVIEWED_EQUIV = rm -f $(GRADE_REVIEWED_BUILD)/equiv/pass && \
     $(MAKE) -o $(GRADE_REVIEWED_BUILD)/synth.v $(GRADE_REVIEWED_BUILD)/equiv/pass BUILD=$(GRADE_REVIEWED_BUILD) \
     EQUIV_NETLIST=$(GRADE_REVIEWED_BUILD)/synth.v
 
-grade_restructure: grade_sources
+grade_restructure:
 	$(GRADE_REVIEWED_SYNTH)
-	$(GRADE_REVIEWED_EQUIV) RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f
-	@echo "restructure: the grade's RTL equals the reviewed patches' synthesis"
+	GRADE_PATCHES="$(GRADE_FREED)" grade/sources.sh $(GRADE_FREED_BUILD)
+	$(GRADE_REVIEWED_EQUIV) RTL_LIST=$(GRADE_FREED_BUILD)/rtl/lsu.f
+	@echo "restructure: the freed-ID patch's RTL equals the reviewed patches' synthesis"
 
-grade_restructure_cases: grade_sources
+grade_restructure_cases:
 	$(GRADE_REVIEWED_SYNTH)
+	GRADE_PATCHES="$(GRADE_FREED)" grade/sources.sh $(GRADE_FREED_BUILD)
 	rm -rf $(GRADE_BROKEN_BUILD) && mkdir -p $(GRADE_BROKEN_BUILD)
-	sed "s|$(GRADE_BUILD)/rtl/|$(GRADE_BROKEN_BUILD)/rtl/|" $(GRADE_BUILD)/rtl/lsu.f > $(GRADE_BROKEN_BUILD)/lsu.f
-	cp -r $(GRADE_BUILD)/rtl $(GRADE_BROKEN_BUILD)/rtl
+	sed "s|$(GRADE_FREED_BUILD)/rtl/|$(GRADE_BROKEN_BUILD)/rtl/|" $(GRADE_FREED_BUILD)/rtl/lsu.f > $(GRADE_BROKEN_BUILD)/lsu.f
+	cp -r $(GRADE_FREED_BUILD)/rtl $(GRADE_BROKEN_BUILD)/rtl
 	grep -q 'dec_sel\[n\] ? high_freed : (dec_sel\[m\] ? low_freed' $(GRADE_BROKEN_BUILD)/rtl/lsu_tracker.v
 	sed -i 's/dec_sel\[n\] ? high_freed : (dec_sel\[m\] ? low_freed/dec_sel[m] ? high_freed : (dec_sel[n] ? low_freed/' \
 	    $(GRADE_BROKEN_BUILD)/rtl/lsu_tracker.v
@@ -81,6 +87,10 @@ grade_restructure_cases: grade_sources
 	    echo "restructure case: FAIL, the swapped freed-ID select was found equal"; exit 1; fi
 	@grep -m1 "Verdict" $(GRADE_REVIEWED_BUILD)/equiv/equiv.log
 	@echo "restructure case: PASS, the swapped freed-ID select was rejected"
+
+# The request-input patch against the patches before it, with its broken select that must fail.
+grade_input_proof:
+	grade/proof/input_select/run.sh $(GRADE_BUILD)/proof_input_select
 
 # The head-flag proof of the reviewed patches, and its broken flag update that must fail.
 grade_proof:

@@ -9,10 +9,17 @@ ANTENNA_ECO_GDS := build/lsu_eco/lsu.gds
 
 .PHONY: antenna_strict antenna_cases
 
+# ANTENNA_SERIAL=1 runs one deck at a time, to leave memory to the sign-off runs beside it.
+ANTENNA_SERIAL ?=
 antenna_strict: $(abspath $(ANTENNA_BASE_GDS) $(ANTENNA_ECO_GDS))
-	scripts/antenna_strict.sh $(ANTENNA_BASE_GDS) $(TOP) $(ANTENNA_DIR)/base $(ANTENNA_THREADS) & base=$$!; \
-	scripts/antenna_strict.sh $(ANTENNA_ECO_GDS) $(TOP) $(ANTENNA_DIR)/eco $(ANTENNA_THREADS); eco=$$?; \
-	wait $$base; base=$$?; \
+	if [ -n "$(ANTENNA_SERIAL)" ]; then \
+	    scripts/antenna_strict.sh $(ANTENNA_BASE_GDS) $(TOP) $(ANTENNA_DIR)/base $(ANTENNA_THREADS); base=$$?; \
+	    scripts/antenna_strict.sh $(ANTENNA_ECO_GDS) $(TOP) $(ANTENNA_DIR)/eco $(ANTENNA_THREADS); eco=$$?; \
+	else \
+	    scripts/antenna_strict.sh $(ANTENNA_BASE_GDS) $(TOP) $(ANTENNA_DIR)/base $(ANTENNA_THREADS) & pid=$$!; \
+	    scripts/antenna_strict.sh $(ANTENNA_ECO_GDS) $(TOP) $(ANTENNA_DIR)/eco $(ANTENNA_THREADS); eco=$$?; \
+	    wait $$pid; base=$$?; \
+	fi; \
 	test $$base -eq 0 && test $$eco -eq 0
 
 # A metal plate on one SRAM input net of the base GDS, which the strict deck must reject.
