@@ -211,7 +211,9 @@ testbench on the patched RTL (all runs and random seeds 1 to 40), a lockstep wra
 every output of the released and patched units each cycle and checks each flag against a fresh
 compare, four directed scratch runs, mutants of the patched side, SAT proofs of the shallow
 compares, and the four-state reset check. Synthesis, layout and equivalence were not part of the
-review. The lockstep result covers the simulated traffic only.
+review. The lockstep result covers the simulated traffic only. The grade's two later patches, the freed-ID choice
+and the request-input select, add no register and change no loop, so they were not reviewed. They are proven equal
+to the patches before them instead (the specification's section *150 MHz grade*).
 
 .. list-table::
    :header-rows: 1

@@ -569,7 +569,8 @@ behaviour at the ports is unchanged, cycle for cycle, including the two single-c
 forwarding check sees a store accepted the cycle before, and issue sees the IDs freed that cycle.
 The first three patches add state and were reviewed before use (*Design review*, section *Review
 of the 150 MHz grade changes*). The later patches change only the logic between the same
-registers, and the grade's RTL is proven equal to a synthesis of the first three.
+registers. The freed-ID patch is proven equal to a synthesis of the first three, and the
+request-input patch equal to the patches before it in every state that the request port reaches.
 
 .. list-table::
    :header-rows: 1
@@ -603,3 +604,11 @@ registers, and the grade's RTL is proven equal to a synthesis of the first three
      - After the first three patches the freed-ID loop was the worst class: the R skid register
        through the ID lookup, the count decrement and the pairwise compare into the read entries'
        next pointers, about 55 cells deep.
+   * - request-input select
+     - Each flag compares its block against the request inputs and, separately, against the target
+       that the registered candidates give (entry1, the present head, a popped head's blocks). The
+       request is compared against both blocks that it can start in. A one-bit select formed from
+       ``req_valid``, the request buffer's state and the apply picks the result at the end, and the
+       region table does the same with its range compares.
+     - With the flags in place the request inputs were the worst class (-0.273 ns): ``req_valid``
+       took 1.74 ns of select logic ahead of the target multiplexer and the wide compares.

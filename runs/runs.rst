@@ -160,6 +160,46 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,097,537 um2
      - *Trial of the 150 MHz grade*
+   * - 150 MHz grade, SRAM reads at the macro pins (x1)
+     - 53,404 cells
+     - final, flow timing
+     - -0.721 ns
+     - -104.7 ns
+     - +0.10 ns
+     - 0
+     - 0
+     - 2,115,108 um2
+     - *Closing the 150 MHz grade*
+   * - 150 MHz grade, head-flag patches (p1)
+     - 56,002 cells
+     - final, flow timing
+     - -0.273 ns
+     - -11.4 ns
+     - +0.10 ns
+     - 0
+     - 0
+     - 2,074,792 um2
+     - *Closing the 150 MHz grade*
+   * - 150 MHz grade, freed-ID patch, base pins, repair at high effort (v1)
+     - 60,687 cells
+     - final, flow timing
+     - -0.140 ns
+     - -2.9 ns
+     - +0.09 ns
+     - 0
+     - 0
+     - 2,193,288 um2
+     - *Closing the 150 MHz grade*
+   * - 150 MHz grade, request-input select (z1)
+     - 68,858 cells
+     - final, flow timing
+     - +0.001 ns
+     - 0
+     - +0.10 ns
+     - 0
+     - 0
+     - 2,285,674 um2
+     - *Closing the 150 MHz grade*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
