@@ -16,6 +16,23 @@ lsu,setup_slack_ns,0.329763
 lsu,synth_cells,52297
 lsu,timed_endpoints,47806
 lsu,wire_length_um,5.89991e+06
+lsu_150,bench_fwd_load_cycles,5
+lsu_150,bench_read_beat_cycles,6
+lsu_150,bench_read_beat_rate_pct,100
+lsu_150,bench_store_rate_pct,100
+lsu_150,cell_area_um2,1.47799e+06
+lsu_150,core_area_um2,3.27326e+06
+lsu_150,die_area_um2,3.37464e+06
+lsu_150,excepted_endpoints,316
+lsu_150,exceptions,20
+lsu_150,hold_slack_ns,0.093919
+lsu_150,max_delays_ns,6.67
+lsu_150,period_ns,6.67
+lsu_150,power_mw,81.5278
+lsu_150,setup_slack_ns,0.12152
+lsu_150,synth_cells,68848
+lsu_150,timed_endpoints,48160
+lsu_150,wire_length_um,7.72456e+06
 lsu_eco,bench_fwd_load_cycles,5
 lsu_eco,bench_read_beat_cycles,6
 lsu_eco,bench_read_beat_rate_pct,100
