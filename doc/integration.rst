@@ -279,6 +279,84 @@ insertion delay does not use up the writeback output budget. In the slow view th
 (``wb_store_error``) leaves the port 3.250 ns after an ideal clock edge at the port, which is 1.391 ns after the mean
 arrival of 1.859 ns, against the 3.5 ns that 3.8 ns of output delay leaves of the 7.30 ns period.
 
+The 150 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade ``lsu_150`` has the base's outline, pins (``doc/pins_150.csv`` equals ``doc/pins_base.csv``), abstract and
+port budgets in ns, with ``clk_core`` at 6.67 ns. Its hand-off folder is ``build/lsu_150/handoff`` with the base's set
+of files, and its SDCs name these reference registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``clk_fabric``
+   * - slow
+     - ``u_rob.slot_last[204]$_DFF_P_/CLK``
+     - ``u_cfg_cdc.fabric_wdata[25]$_DFFE_PP_/CLK``
+   * - typical
+     - ``u_rob.slot_last[231]$_DFF_P_/CLK``
+     - ``u_fabric_reset.u_sync.second$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_sb_tags.g_entry[7].g_used.single_r$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.waiting$_DFF_PP0_/CLK``
+
+Its clock arrivals, measured as for the base over 9,451 ``clk_core`` and 86 ``clk_fabric`` registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean, ``sg13g2_buf_4`` at the port (ns)
+     - range (ns)
+     - mean, ideal edge (ns)
+     - range (ns)
+   * - ``clk_core``
+     - slow
+     - 1.972
+     - 1.764 to 2.318
+     - 1.917
+     - 1.708 to 2.263
+   * - ``clk_core``
+     - typical
+     - 1.278
+     - 1.143 to 1.489
+     - 1.245
+     - 1.109 to 1.456
+   * - ``clk_core``
+     - fast
+     - 0.878
+     - 0.782 to 1.011
+     - 0.858
+     - 0.762 to 0.991
+   * - ``clk_fabric``
+     - slow
+     - 0.387
+     - 0.381 to 0.407
+     - 0.258
+     - 0.251 to 0.290
+   * - ``clk_fabric``
+     - typical
+     - 0.242
+     - 0.238 to 0.257
+     - 0.166
+     - 0.162 to 0.188
+   * - ``clk_fabric``
+     - fast
+     - 0.159
+     - 0.155 to 0.168
+     - 0.116
+     - 0.112 to 0.130
+
+The ``clk_core`` range is wider than the base's on purpose. The 72 head-match flags of the grade take their clock up
+to 0.25 ns after the mean at the slow corner, through short buffer chains, because they load from the request inputs
+and have time to spare after them. The skew over registers and SRAM clock pins is 0.555 ns at slow, within the
+0.6 ns limit. The top balances to the mean as for the base. The hand-off SDCs read clean with worst functional setup
++0.100 ns at slow and hold +0.094 ns at fast, and the timing views agree with the flat layout within 8.2 ps at every
+corner in both modes.
+
 Clocks, resets and test
 -----------------------
 
