@@ -612,3 +612,26 @@ request-input patch equal to the patches before it in every state that the reque
        region table does the same with its range compares.
      - With the flags in place the request inputs were the worst class (-0.273 ns): ``req_valid``
        took 1.74 ns of select logic ahead of the target multiplexer and the wide compares.
+
+Mutants that survive the locked testbench on the grade's RTL are open. The testbench stays as
+released, and each gets the run that would catch it when the testbench is extended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run that would catch it
+   * - ``kept`` of the ID pair 5 and 15 stuck at 0 in the freed-ID choice (``more_after``), so that
+       ID 15 never counts as having fewer accesses than ID 5 in a cycle that frees neither
+     - Hold every response back until each normal ID of a direction has an access outstanding, ID 15
+       one and every other ID, ID 5 among them, two. A further access to a new block with no free in
+       that cycle must take ID 15 (rule 3 of *ID choice*).
+   * - the head-flag patch's load of the region match bits on an apply while a pop waits at its
+       second piece, left out (review case V2)
+     - Apply a table that takes read permission from the block of a two-piece pop's second piece
+       while it waits; every beat of that piece must fault and the first piece's must not.
+   * - the same load on an apply at the edge where an operation enters the empty request buffer,
+       left out (review case V3)
+     - Sweep an apply across the edge at which an operation enters the empty buffer, with a table
+       that changes the operation's region. An operation that enters at the copy edge issues after
+       it and must follow the new table.

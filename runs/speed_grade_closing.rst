@@ -138,7 +138,9 @@ With the issue loop closed, the freed-ID loop ran from the R skid register throu
 decrement and the pairwise compare into the read entries' next pointers, about 50 cells. A fourth patch frees per ID
 from the port registers and precomputes each pair's compare on the registered counts, so that the freed ID only
 selects. It adds no register, and the equivalence checker proves the RTL equal to a synthesis of the reviewed
-patches (``make grade_restructure``), and rejects a copy with two selects swapped.
+patches (``make grade_restructure``), and rejects a copy with two selects swapped. A SymbiYosys miter of the tracker
+alone, two copies from one shared arbitrary state, had not finished after 10 minutes at depth 1 and was stopped; it is
+not part of the project.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +191,10 @@ registered candidates give, and picks the one-bit result with ``req_valid`` at t
 against both blocks it can start in, and the region table does the same. It adds no register, and 6,500 to 8,000
 cells, most of them the region table's second set of range compares. A miter of the changed modules, from one
 shared state that satisfies the request port's invariant, proves both copies reach the same next state and outputs
-(``make grade_input_proof``, 73 runs), and rejects a select that ignores entry1.
+(``make grade_input_proof``, 73 runs), and rejects a select that ignores entry1. The equivalence checker, given the
+whole grade RTL against the reviewed synthesis, ended INCONCLUSIVE after 811 s, which is why this patch has a proof of
+its own. That proof checks the invariant and the outputs other than the flags without a bad input of their own; only
+one flag run is repeated on the broken copy.
 
 Run z1 (all five patches, v1's flow) met the clock at the final stage. Synthesis gave 68,858 cells.
 
