@@ -95,3 +95,11 @@ grade_input_proof:
 # The head-flag proof of the reviewed patches, and its broken flag update that must fail.
 grade_proof:
 	GRADE_PATCHES="$(GRADE_REVIEWED)" grade/proof/run.sh $(GRADE_BUILD)/proof
+
+# PICTURE
+# The grade's routed layout, drawn as the base's.
+.PHONY: grade_image
+grade_image: grade_final
+	IMAGE_DEF=$(GRADE_BUILD)/final.def IMAGE_PNG=$(GRADE_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
+	    $(IMAGE) flow/image.tcl > $(GRADE_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(GRADE_BUILD)/logs/image_routed.log; exit 1; }
+	convert $(GRADE_BUILD)/reports/routed_full.png -resize 1000x -colors 64 doc/layout_grade_routed.png
