@@ -168,11 +168,11 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 # SIGN-OFF
 # The base flow to GDS, the ECO on its routed layout and the 150 MHz grade, the hand-off views of each and their
 # checks, then the project's own checks and sign-off of each configuration. Every step runs even when one before it
-# fails, and the target fails if any did. The three sign-off runs go side by side, a minute apart so that their
-# records are not written at once, and each keeps its log in its build folder. Beside them run the grade's RTL proofs
-# and the strict antenna deck, on the two 137 MHz GDS and then on its bad input, one at a time: each sign-off run
-# holds about 12 GB while its DRC runs, and three antenna runs at once with two sign-off runs took the machine past
-# its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# fails, and the target fails if any did. The base and ECO sign-off runs go side by side, a minute apart so that their
+# records are not written at once, and the grade's follows them; each keeps its log in its build folder. Beside them
+# run the grade's RTL proofs and the strict antenna deck, on the two 137 MHz GDS and then on its bad input, one at a
+# time. A sign-off run holds up to 10 GB and its DRC about 15 GB more in parallel decks, so three at once took the
+# machine past its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
@@ -198,11 +198,9 @@ signoff:
 	    > $(BUILD)/logs/antenna.log 2>&1 & antenna=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
-	sleep 60; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
-	wait $$eco || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$antenna || status=1; \
 	wait $$proofs || status=1; \
 	grep -hE "^(proof|restructure)" $(GRADE_BUILD)/logs/grade_proofs.log; \
