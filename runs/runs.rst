@@ -200,6 +200,16 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,285,674 um2
      - *Closing the 150 MHz grade*
+   * - release run of 1.1: base, ECO and 150 MHz grade
+     - 52,297 / 52,297 / 68,848 cells
+     - whole sign-off and ``--release``
+     - +0.330 / +0.333 / +0.122 ns (sign-off)
+     - 0
+     - +0.085 / +0.085 / +0.094 ns
+     - 0
+     - 0
+     - 2,060,881 / 2,285,674 um2 (base and grade)
+     - *Release run of 1.1*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
