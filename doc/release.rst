@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 150 MHz grade ``lsu_150``: the base revision with ``clk_core`` at 6.67 ns, the base's outline,
+pins, macros and port budgets in ns, built from the released RTL with five patches and signed off as a third
+configuration. The two 137 MHz revisions are unchanged. Their RTL, constraints and stage scripts are those of
+release 1.0.1, and both rebuild to DEF files identical to those of release 1.0.
+
+The release run was ``make signoff`` from a clean checkout of commit 1b3ff3c, followed by ``signoff run
+--release`` on ``signoff/lsu.toml``, ``signoff/lsu_eco.toml`` and ``signoff/lsu_150.toml`` (*Release run of 1.1*).
+All three configurations gave SIGNOFF PASS with the release bars, with signoff/pending empty and every figure equal
+to the record. Inside ``make signoff`` the base and the grade gave SIGNOFF PASS with the kit's extra DRC rules, and
+the ECO's run was stopped by the out-of-memory killer, since three sign-off runs at once did not fit in the machine.
+That run was made again alone on the same build and passed. ``make signoff`` now runs the grade's sign-off after the
+other two.
+
+Changes
+~~~~~~~
+
+- The grade's RTL is the released RTL with five patches kept in ``grade/rtl`` and applied by make to a copy in
+  ``build/lsu_150`` (*Load-store unit specification*, section *150 MHz grade*). The first three add head-match flags
+  and were reviewed before use (*Design review*, section *Review of the 150 MHz grade changes*); the last two change
+  only logic between the same registers and are proven equal to the patches before them.
+- The grade's flow is the base's with hooks: SRAM output registers at the macro pins and each SRAM read clock no
+  later than its registers, late clocks for the head-match flags within 0.25 ns of the mean, every pin at the base's
+  place, the read entries' next pointers kept off clock gates in synthesis, and repair at the router's high effort.
+- ``make signoff`` builds and signs off all three configurations, with the grade's hand-off views, its own checks
+  (floorplan, clocks, scan shift, four-state reset, hand-off SDCs, views, abstract, pins against the base's) and its
+  RTL proofs. The grade's sign-off follows the base and ECO runs, and the strict antenna deck runs one GDS at a time
+  beside them.
+- CI places the grade and runs sign-off's early checks and the floorplan targets on it.
+
+Known limits
+~~~~~~~~~~~~
+
+- One mutant survives the locked testbench on the grade's RTL, and the review found two apply cases that no released
+  run reaches. The specification lists them with the runs that would catch them. The testbench is not extended.
+- Review finding V4 (X on the idle AR ID after an early apply) and O1 (a full read tracker stalls for a cycle when an
+  entry frees, against the model-checking section) are open (*Design review*).
+- The strict antenna deck runs on the two 137 MHz GDS only; the grade's GDS passes sign-off's antenna check.
+- The grade has 68,848 cells against 60,000 planned (at most 90,000 allowed), and 56.7 % utilization at the floorplan
+  in the base's outline.
+
+
 Release 1.0.1
 -------------
 
