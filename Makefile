@@ -17,6 +17,7 @@ include flow/handoff.mk
 include scripts/abstract.mk
 include scripts/antenna.mk
 include grade/grade.mk
+include fix/fix.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
 	image equiv early check clock_check eco_clock_check insertion_delay eco_insertion_delay signoff ci clean FORCE
@@ -214,7 +215,7 @@ signoff:
 # stage checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched
 # netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed
 # placement; then the 150 MHz grade's placement with its early checks and floorplan targets.
-ci:
+ci: fix_sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset_x
 	$(MAKE) scan_stitch

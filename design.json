@@ -1,29 +1,29 @@
 {
   "top": "lsu",
   "files": [
-    "rtl/lsu_sync.v",
-    "rtl/lsu_reset_sync.v",
-    "rtl/lsu_secded_enc72.v",
-    "rtl/lsu_secded_dec72.v",
-    "rtl/lsu_secded_enc88.v",
-    "rtl/lsu_secded_dec88.v",
-    "rtl/lsu_sram_2p_256x32.v",
-    "rtl/lsu_sram_2p_256x16.v",
-    "rtl/lsu_ahb_slave.v",
-    "rtl/lsu_cfg_cdc.v",
-    "rtl/lsu_cfg_regs.v",
-    "rtl/lsu_region_table.v",
-    "rtl/lsu_req_port.v",
-    "rtl/lsu_sb_tags.v",
-    "rtl/lsu_sb_data.v",
-    "rtl/lsu_tracker.v",
-    "rtl/lsu_issue.v",
-    "rtl/lsu_sb_drain.v",
-    "rtl/lsu_fwd_path.v",
-    "rtl/lsu_rob.v",
-    "rtl/lsu_wb_port.v",
-    "rtl/lsu_axi_port.v",
-    "rtl/lsu.v"
+    "build/lsu_fix/rtl/lsu_sync.v",
+    "build/lsu_fix/rtl/lsu_reset_sync.v",
+    "build/lsu_fix/rtl/lsu_secded_enc72.v",
+    "build/lsu_fix/rtl/lsu_secded_dec72.v",
+    "build/lsu_fix/rtl/lsu_secded_enc88.v",
+    "build/lsu_fix/rtl/lsu_secded_dec88.v",
+    "build/lsu_fix/rtl/lsu_sram_2p_256x32.v",
+    "build/lsu_fix/rtl/lsu_sram_2p_256x16.v",
+    "build/lsu_fix/rtl/lsu_ahb_slave.v",
+    "build/lsu_fix/rtl/lsu_cfg_cdc.v",
+    "build/lsu_fix/rtl/lsu_cfg_regs.v",
+    "build/lsu_fix/rtl/lsu_region_table.v",
+    "build/lsu_fix/rtl/lsu_req_port.v",
+    "build/lsu_fix/rtl/lsu_sb_tags.v",
+    "build/lsu_fix/rtl/lsu_sb_data.v",
+    "build/lsu_fix/rtl/lsu_tracker.v",
+    "build/lsu_fix/rtl/lsu_issue.v",
+    "build/lsu_fix/rtl/lsu_sb_drain.v",
+    "build/lsu_fix/rtl/lsu_fwd_path.v",
+    "build/lsu_fix/rtl/lsu_rob.v",
+    "build/lsu_fix/rtl/lsu_wb_port.v",
+    "build/lsu_fix/rtl/lsu_axi_port.v",
+    "build/lsu_fix/rtl/lsu.v"
   ],
   "inc": [],
   "clocks": [

@@ -181,6 +181,29 @@ count and ROB slots. A load or pop piece issues with a read entry and sends AR i
 An R beat with ID i belongs to the oldest outstanding read with ID i; its last beat frees the
 entry. A B response with ID i completes the oldest sent write with ID i.
 
+A read takes the lowest entry that is not valid. When all 32 entries are valid and the last beat
+of one of them leaves the R port register in the issue cycle, the read takes that entry at the
+same edge. At that edge:
+
+- the entry's registers take the new read, and its link to a next entry is cleared;
+- the busy count of each ID adds its allocation and subtracts its free, so an ID that frees one
+  read and takes another keeps its count;
+- when the freed entry was its ID's only outstanding read and the new read takes the same ID, the
+  ID's list becomes a new one-entry list with the entry as head and tail, and nothing is linked to
+  the freed tail;
+- when the freed entry heads a longer list of that ID, the head moves to the next entry and the
+  new read is linked to the tail.
+
+The read round trip is counted from a read's issue cycle n to the cycle in which its last beat
+frees its entry. AR shows from cycle n + 1, so with AR transferred at edge a and the last R beat
+at edge h the entry frees in cycle h + 1, and the fixed part is 2 cycles (edge k ends cycle k).
+With a read offered every cycle, the 32 entries issue one read a cycle for a round trip of up to
+32 cycles, that is, with the last beat transferred at most 30 edges after AR.
+
+A write entry is taken when its store-buffer entry is sent and freed by the B response, which
+comes before the store-buffer entry frees. At most ``SB_ENTRIES`` write entries are therefore
+valid, so a write never waits for a tracker entry.
+
 ID choice
 ~~~~~~~~~
 
@@ -198,8 +221,8 @@ Issue stalls
 
 Issue holds the operation at its head while any of these holds:
 
-- a direction's 32 tracker entries are full, or no store-buffer entry is free for a store or a
-  new push piece;
+- a load or pop finds all 32 read entries valid and none of them freed in that cycle, or no
+  store-buffer entry is free for a store or a new push piece;
 - the thread's ROB ring lacks the slots that a load or pop needs;
 - a forwarding stall as above;
 - a device load whose thread has an incomplete store, or whose ID has an outstanding write;
@@ -368,7 +391,12 @@ Throughput goals
   cycles in which the pipeline offers loads and pops to normal memory every cycle and the bus model
   has a beat ready in every cycle, with a read latency that keeps fewer than 32 reads outstanding.
 
-Both are at least 99 %.
+- ``full_read_rate_pct``: reads issued per cycle, in percent, over a window of at least 500
+  cycles in which the pipeline offers single-beat loads to normal memory in distinct blocks every
+  cycle, 32 reads are outstanding, and the bus model transfers each read's beat 30 edges after
+  its AR, so that the round trip is exactly 32 cycles.
+
+All three are at least 99 %.
 
 Configuration registers
 -----------------------
@@ -559,6 +587,12 @@ Changes after the freeze:
        port's select
      - the worst sign-off setup paths of the frozen layout ran from the R skid register through
        the ID match and the whole (96,88) encode into the ROB write codeword
+   * - release 1.2: with all 32 read entries valid, a read takes the entry that frees in its issue
+       cycle (``rd_full`` counts the entry being freed), made by a functional ECO on the routed
+       layouts
+     - review finding O1: a full read tracker stalled a read for one cycle when an entry freed, so
+       32 entries sustained one read a cycle only up to a 31-cycle round trip, against the rule of
+       *Model checking*
 
 150 MHz grade
 -------------
@@ -612,6 +646,16 @@ request-input patch equal to the patches before it in every state that the reque
        region table does the same with its range compares.
      - With the flags in place the request inputs were the worst class (-0.273 ns): ``req_valid``
        took 1.74 ns of select logic ahead of the target multiplexer and the wide compares.
+   * - release 1.2: read entry freed in the issue cycle
+     - The rule of *Reads and the tracker*, as in the base. The grade keeps the lowest free read
+       entry in flops, and with all 32 entries valid a select made from the valid bits takes the
+       entry that the R port's ID heads in its place.
+     - Review finding O1, as for the base.
+   * - release 1.2: match bits on an apply
+     - The region match bits load on an apply only while the request buffer holds a head. With no
+       head, the next head loads them against the table that is then active.
+     - Review finding V4: an apply before the first operation after reset loaded the bits from an
+       entry never written, and ``axi_arid`` showed X while ``axi_arvalid`` was low.
 
 Mutants that survive the locked testbench on the grade's RTL are open. The testbench stays as
 released, and each gets the run that would catch it when the testbench is extended.
