@@ -62,7 +62,7 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,full_reads",
       "+test=latency",
       "+test=forward",
       "+test=ordering",

@@ -278,10 +278,15 @@ module lsu_tb;
   int bus_writes;
   int ar_log_id[$];
   bit [31:0] ar_log_address[$];
+  longint ar_log_cycle[$];
+  int r_log_id[$];               // last R beats
+  longint r_log_cycle[$];
   int aw_log_id[$];
   bit [31:0] aw_log_address[$];
   longint aw_log_cycle[$];
   longint w_beats;
+  int wb_log_thread[$];
+  bit wb_log_fault[$];
   bit strobe_seen[256];          // wstrb values seen on W transfers
 
   // previous cycle, for valid-held checks
@@ -408,6 +413,7 @@ module lsu_tb;
       bus_reads++;
       ar_log_id.push_back(axi_arid);
       ar_log_address.push_back(axi_araddr);
+      ar_log_cycle.push_back(cyc);
       if (bus_reads > TRACKER)
         fail($sformatf("%0d reads outstanding on the bus", bus_reads));
     end
@@ -471,6 +477,8 @@ module lsu_tb;
       scoreboard.on_r(r.id, axi_rlast, cyc);
       r.beat++;
       if (axi_rlast) begin
+        r_log_id.push_back(axi_rid);
+        r_log_cycle.push_back(cyc);
         void'(r_wait[r.id].pop_front());
         bus_reads--;
       end
@@ -889,6 +897,8 @@ module lsu_tb;
       axi_sample();
       if (wb_valid) begin
         scoreboard.on_wb(wb_thread, wb_we0, wb_rd0, wb_data0, wb_we1, wb_rd1, wb_data1, wb_fault, wb_pop_done, cyc);
+        wb_log_thread.push_back(wb_thread);
+        wb_log_fault.push_back(wb_fault);
         if (count_window)
           window_beats++;
       end

@@ -1382,6 +1382,170 @@
       memory_check("random");
     endtask
 
+    // FULL READ TRACKER
+    // Single-beat loads to distinct blocks every cycle, each R beat 30 edges after its AR, so that every
+    // round trip is exactly 32 cycles. AR ready stays high, so a read that issues in cycle n transfers
+    // its AR at edge n + 1, and a read whose last beat transfers at edge h frees its entry in cycle h + 1.
+    localparam bit [31:0] FULL_DEVICE = 32'h4a00_0000;
+    localparam int FULL_BEAT_EDGES = 30;
+
+    bit watch_offers;
+    bit offered_in[longint];
+    int full_only_cases;         // the freed entry was its ID's only read, and the new read took that ID
+    int full_linked_cases;       // the freed entry headed a longer list, and the new read took that ID
+
+    task watch_requests();
+      offered_in.delete();
+      watch_offers = 1;
+      fork
+        while (watch_offers) begin
+          @(negedge clk_core);
+          #0.2;
+          if (req_valid)
+            offered_in[cyc] = 1;
+        end
+      join_none
+    endtask
+
+    task clear_read_logs();
+      ar_log_id.delete();
+      ar_log_address.delete();
+      ar_log_cycle.delete();
+      r_log_id.delete();
+      r_log_cycle.delete();
+    endtask
+
+    // Every device_every-th load goes to the device region, the others to normal memory.
+    task full_read_stream(int count, int device_every, bit [31:0] offset);
+      for (int i = 0; i < count; i++) begin
+        bit [1:0] thread = 2'(i % 4);
+        keep_offering(4);
+        if (device_every != 0 && i % device_every == 0)
+          load(thread, 2, 0, FULL_DEVICE + 32'h40 * (i / device_every));
+        else
+          load(thread, 2, 0, data_area(thread) + offset + 32'h40 * (i / 4) + 4 * (i % 16));
+      end
+      wait_offered();
+    endtask
+
+    // Judges each cycle of the window from the AR and R logs, and returns the reads issued per cycle.
+    function real full_read_check(string what, longint start, int window);
+      longint issue[$];
+      longint free[$];
+      int by_id[16][$];
+      int next_of[16];
+      int issued = 0;
+      int stalls = 0;
+      int not_full = 0;
+      int not_offered = 0;
+      int late_beats = 0;
+      foreach (ar_log_cycle[i]) begin
+        issue.push_back(ar_log_cycle[i] - 1);
+        free.push_back(-1);
+        by_id[ar_log_id[i]].push_back(i);
+      end
+
+      // The k-th last beat on an ID belongs to the k-th read on that ID.
+      foreach (r_log_id[j]) begin
+        int id = r_log_id[j];
+        if (next_of[id] < by_id[id].size()) begin
+          int i = by_id[id][next_of[id]];
+          next_of[id]++;
+          free[i] = r_log_cycle[j] + 1;
+          if (r_log_cycle[j] - ar_log_cycle[i] != FULL_BEAT_EDGES)
+            late_beats++;
+        end
+      end
+      if (late_beats != 0)
+        fail($sformatf("%s: %0d R beats did not transfer %0d edges after their AR", what, late_beats, FULL_BEAT_EDGES));
+
+      for (longint c = start; c < start + window; c++) begin
+        int valid = 0;
+        int freed = -1;
+        int taken = -1;
+        int same_id = 0;
+        foreach (issue[i])
+          if (issue[i] < c && (free[i] < 0 || free[i] >= c))
+            valid++;
+        foreach (issue[i]) begin
+          if (free[i] == c)
+            freed = i;
+          if (issue[i] == c)
+            taken = i;
+        end
+        if (!offered_in.exists(c))
+          not_offered++;
+        if (valid != TRACKER) begin
+          not_full++;
+          if (not_full <= 3)
+            fail($sformatf("%s: %0d read entries valid in cycle %0d, expected %0d", what, valid, c, TRACKER));
+        end
+        if (taken >= 0)
+          issued++;
+        if (freed >= 0 && taken < 0) begin
+          stalls++;
+          if (stalls <= 3)
+            fail($sformatf("%s: the read of ID %0d to %08x frees its entry in cycle %0d and no read issues", what,
+                           ar_log_id[freed], ar_log_address[freed], c));
+        end
+        if (freed >= 0 && taken >= 0 && ar_log_id[freed] == ar_log_id[taken]) begin
+          foreach (issue[i])
+            if (ar_log_id[i] == ar_log_id[freed] && issue[i] < c && (free[i] < 0 || free[i] >= c))
+              same_id++;
+          if (same_id == 1)
+            full_only_cases++;
+          else
+            full_linked_cases++;
+        end
+      end
+      if (stalls > 3)
+        fail($sformatf("%s: %0d cycles in all freed a read entry and issued no read", what, stalls));
+      if (not_full > 3)
+        fail($sformatf("%s: %0d cycles in all had fewer than %0d read entries valid", what, not_full, TRACKER));
+      if (not_offered != 0)
+        fail($sformatf("%s: no load offered in %0d of %0d cycles", what, not_offered, window));
+      $display("%s: %0d reads issued in %0d cycles from cycle %0d, %0d cycles freed an entry without an issue", what,
+               issued, window, start, stalls);
+      return 100.0 * issued / window;
+    endfunction
+
+    task test_full_reads();
+      real rate;
+      bus_default();
+      r_latency_min = FULL_BEAT_EDGES - 1;
+      r_latency_max = FULL_BEAT_EDGES - 1;
+      full_only_cases = 0;
+      full_linked_cases = 0;
+      quiesce("full reads start");
+
+      // the goal's window, normal memory only
+      clear_read_logs();
+      watch_requests();
+      full_read_stream(800, 0, 32'h4000);
+      quiesce("full reads");
+      rate = full_read_check("full reads", ar_log_cycle[100], 600);
+      if (full_linked_cases == 0)
+        fail("full reads: no read took the ID of an entry that freed with a younger read on that ID");
+
+      // Every 32nd read goes to a device region, whose fixed ID then has exactly that one read
+      // outstanding when it frees, and the next device read takes the same ID at the same edge.
+      set_region(0, FULL_DEVICE, FULL_DEVICE + 32'h3fc0, {4'd12, 4'b1111});
+      apply_table();
+      clear_read_logs();
+      full_read_stream(450, TRACKER, 32'h8000);
+      quiesce("full reads with a device ID");
+      void'(full_read_check("full reads with a device ID", ar_log_cycle[64], 320));
+      watch_offers = 0;
+      if (full_only_cases == 0)
+        fail("full reads: no read took the ID of an entry that freed as the only read on that ID");
+      $display("full reads: %0d frees of an ID's only read and %0d of a longer list's head met a read on the same ID",
+               full_only_cases, full_linked_cases);
+      set_region(0, 0, 0, 8'h00);
+      apply_table();
+      memory_check("full reads");
+      $display("FIGURE full_read_rate_pct %0.1f", rate);
+    endtask
+
     // A list of names separated by commas runs the tests in turn.
     task run_test();
       string names[$];
@@ -1409,6 +1573,7 @@
         "reset_both": test_reset_both();
         "random": test_random();
         "strobes": test_strobes();
+        "full_reads": test_full_reads();
         default: fail($sformatf("no test named %s", name));
       endcase
       quiesce("end of test");
