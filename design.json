@@ -63,7 +63,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload,full_reads",
-      "+test=latency",
+      "+test=latency,id_choice",
       "+test=forward",
       "+test=ordering",
       "+test=regions",

@@ -1546,6 +1546,109 @@
       $display("FIGURE full_read_rate_pct %0.1f", rate);
     endtask
 
+    // ID CHOICE BY BUSY COUNTS
+    // Responses are held back while the IDs below are chosen, so no ID frees in between.
+    localparam bit [31:0] ID_DEVICES = 32'h4d00_0000;
+
+    task expect_ids(string what, int seen[$], bit [31:0] addresses[$], int expected[$]);
+      if (seen.size() != expected.size()) begin
+        fail($sformatf("%s: %0d accesses on the bus, expected %0d", what, seen.size(), expected.size()));
+        return;
+      end
+      foreach (expected[i])
+        if (seen[i] != expected[i])
+          fail($sformatf("%s: access %0d to %08x took ID %0d, expected %0d", what, i, addresses[i], seen[i], expected[i]));
+    endtask
+
+    task wait_for(string what, ref int count_now[$], input int count);
+      int waited = 0;
+      while (count_now.size() < count && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (count_now.size() < count)
+        fail($sformatf("%s: %0d accesses on the bus, expected %0d", what, count_now.size(), count));
+    endtask
+
+    // With devices on IDs 0 to 3, normal IDs 4 to 15 each take a store, a second store to the same block
+    // puts a second write on every normal ID but the one named, and a store to a new block must take that one.
+    task write_counts(int single);
+      bit [31:0] area = data_area(0) + 32'h6000 + 32'h800 * (single - 14);
+      int ids[$];
+      aw_log_id.delete();
+      aw_log_address.delete();
+      for (int id = 4; id < 16; id++) begin
+        store(0, 2, area + 32'h40 * id, {$urandom, $urandom});
+        ids.push_back(id);
+      end
+      for (int id = 4; id < 16; id++)
+        if (id != single) begin
+          store(0, 2, area + 32'h40 * id + 8, {$urandom, $urandom});
+          ids.push_back(id);
+        end
+      store(0, 2, area + 32'h400, {$urandom, $urandom});
+      ids.push_back(single);
+      quiesce("write counts");
+      expect_ids($sformatf("writes with ID %0d least busy", single), aw_log_id, aw_log_address, ids);
+    endtask
+
+    task test_id_choice();
+      int ids[$];
+      bus_default();
+      quiesce("ID choice start");
+
+      // reads: ID 15 has one outstanding and every other ID two, so a read to a new block takes ID 15
+      r_latency_min = 300;
+      r_latency_max = 300;
+      clear_read_logs();
+      for (int i = 0; i < TRACKER; i++) begin
+        load(2'(i % 4), 2, 0, data_area(2'(i % 4)) + 32'h5000 + 32'h40 * i);
+        ids.push_back(i < 16 ? i : i < 31 ? i - 16 : 15);
+      end
+      quiesce("reads held back");
+      expect_ids("reads held back", ar_log_id, ar_log_address, ids);
+      r_latency_min = 3;
+      r_latency_max = 3;
+
+      // writes: every ID, then the lowest seven again; then only ID 14's B returns, so ID 14 is the one
+      // idle ID for a store to a new block
+      b_latency_min = 300;
+      b_latency_max = 300;
+      aw_log_id.delete();
+      aw_log_address.delete();
+      ids.delete();
+      for (int i = 0; i < SB_ENTRIES - 1; i++) begin
+        store(2'(i % 4), 2, data_area(2'(i % 4)) + 32'h5800 + 32'h40 * i, {$urandom, $urandom});
+        ids.push_back(i < 16 ? i : i - 16);
+      end
+      wait_for("writes held back", aw_log_id, SB_ENTRIES - 1);
+      wait_cycles(10);
+      if (b_wait[14].size() != 1)
+        fail($sformatf("bench: %0d writes on ID 14 wait for their B, expected 1", b_wait[14].size()));
+      else begin
+        b_wait[14][0].due = cyc;
+        while (b_wait[14].size() != 0)
+          @(posedge clk_core);
+      end
+      store(3, 2, data_area(3) + 32'h5800 + 32'h40 * (SB_ENTRIES - 1), {$urandom, $urandom});
+      ids.push_back(14);
+      quiesce("writes held back");
+      expect_ids("writes held back", aw_log_id, aw_log_address, ids);
+
+      // writes, the least busy normal ID not idle
+      for (int i = 0; i < 4; i++)
+        set_region(i, ID_DEVICES + 32'h1000 * i, ID_DEVICES + 32'h1000 * i, {4'(i), 4'b1111});
+      apply_table();
+      write_counts(15);
+      write_counts(14);
+      for (int i = 0; i < 4; i++)
+        ahb_write(12'h108 + 16 * i, 0);
+      apply_table();
+      b_latency_min = 4;
+      b_latency_max = 4;
+      memory_check("ID choice");
+    endtask
+
     // A list of names separated by commas runs the tests in turn.
     task run_test();
       string names[$];
@@ -1574,6 +1677,7 @@
         "random": test_random();
         "strobes": test_strobes();
         "full_reads": test_full_reads();
+        "id_choice": test_id_choice();
         default: fail($sformatf("no test named %s", name));
       endcase
       quiesce("end of test");
