@@ -66,7 +66,7 @@
       "+test=latency,id_choice",
       "+test=forward",
       "+test=ordering",
-      "+test=regions",
+      "+test=regions,apply_cases",
       "+test=ecc,strobes",
       "+test=pushpop",
       "+test=reset_core",

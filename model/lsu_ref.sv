@@ -392,6 +392,44 @@ package lsu_ref_pkg;
       window = 0;
     endfunction
 
+    // Accesses that wait in issue while an apply is pending issue after the copy under the new table.
+    // The bench calls this after the request has crossed, where it knows that no access still queued
+    // here had issued.
+    function void follow_active_table();
+      rd_rec kept[$];
+      foreach (arq[i]) begin
+        rd_rec r = arq[i];
+        bit fault, device;
+        bit [15:0] ids;
+        if (r.optional) begin
+          kept.push_back(r);
+          continue;
+        end
+        active.lookup(r.address, 0, fault, device, ids);
+        if (fault) begin
+          foreach (r.beats[k]) begin
+            r.beats[k].fault = 1;
+            r.beats[k].we0 = 0;
+            r.beats[k].we1 = 0;
+          end
+        end else begin
+          r.device = device;
+          r.ids = ids;
+          kept.push_back(r);
+        end
+      end
+      arq = kept;
+      foreach (awq[i]) begin
+        bit fault, device;
+        bit [15:0] ids;
+        active.lookup(awq[i].block, 1, fault, device, ids);
+        if (fault)
+          fail($sformatf("bench: buffered store to %08x would fault under the new table", awq[i].aw_address()));
+        awq[i].device = device;
+        awq[i].ids = ids;
+      end
+    endfunction
+
     // ACCEPTANCE
     function void accept(bit [1:0] thread, bit [1:0] op, bit [1:0] size, bit sign, bit [31:0] address,
                          bit [63:0] wdata, bit [4:0] rd, bit [3:0] rlist, bit last, longint at);

@@ -1649,6 +1649,190 @@
       memory_check("ID choice");
     endtask
 
+    // APPLY EDGE CASES
+    // The copy of an apply waits for an empty tracker, so a read held on the bus sets the copy edge. A
+    // held read transfers its R beat HOLD_EDGES after its AR, and an apply crosses in between. Operations
+    // that wait in issue over the copy issue in the cycle after the copy edge E, so their AR shows at
+    // edge E + 2 (their AW at E + 5), while an operation that was not held shows 2 (5) edges after its
+    // acceptance. The held ones therefore give E, and each sweep point is judged against it.
+    localparam bit [31:0] PROBE_AREA = 32'h4c00_0000;
+    localparam int HOLD_EDGES = 60;
+
+    task offer_at(longint target, bit write, bit [31:0] address);
+      do begin
+        @(negedge clk_core);
+        #0.2;
+      end while (cyc < target - 1);
+      if (cyc != target - 1)
+        fail($sformatf("bench: operation for edge %0d offered late, in cycle %0d", target, cyc + 1));
+      if (write)
+        store(1, 2, address, {$urandom, $urandom});
+      else
+        load(1, 2, 0, address);
+    endtask
+
+    // Region 2 maps the probe area as a device on ID 3, and region 1 above it as a device on ID 12. Each
+    // apply turns region 1 on or off, so that the probe's region and ID change at the copy.
+    task apply_sweep(bit write);
+      int lag_free = write ? 5 : 2;
+      int points = 8;
+      longint lag[$];
+      int new_id[$];
+      longint copy_offset = -1000;
+      int held = 0;
+      int at_copy = 0;
+      string kind = "load";
+      if (write)
+        kind = "store";
+      set_region(2, PROBE_AREA, PROBE_AREA + 32'hfc0, {4'd3, 4'b1111});
+      set_region(1, PROBE_AREA, PROBE_AREA + 32'hfc0, 8'h00);
+      apply_table();
+      r_latency_min = HOLD_EDGES - 1;
+      r_latency_max = HOLD_EDGES - 1;
+      b_latency_min = 4;
+      b_latency_max = 4;
+      for (int j = 0; j < points; j++) begin
+        int k = j - 3;
+        bit enable = j % 2 == 0;
+        bit [31:0] address = PROBE_AREA + 32'h40 * j + 4 * (j % 16);
+        int first_ar = ar_log_cycle.size();
+        longint beat_edge, accept_edge, bus_edge;
+        int bus_id = -1;
+        ahb_write(12'h118, enable ? {4'd12, 4'b1111} : 32'h0);
+        load(0, 2, 0, data_area(0) + 32'h7000 + 32'h40 * j);
+        wait_for("holding read", ar_log_id, first_ar + 1);
+        beat_edge = ar_log_cycle[first_ar] + HOLD_EDGES;
+        ahb_write(12'h008, 32'h1);
+        if (cyc >= beat_edge + k - 2)
+          fail($sformatf("bench: the apply crossed in cycle %0d, too late for acceptance at edge %0d", cyc, beat_edge + k));
+        offer_at(beat_edge + k, write, address);
+        wait_offered();
+        accept_edge = last_accept_cycle;
+        wait_apply_done();
+        quiesce("apply sweep");
+        if (accept_edge != beat_edge + k)
+          fail($sformatf("bench: probe accepted at edge %0d, expected %0d", accept_edge, beat_edge + k));
+        if (write) begin
+          foreach (aw_log_address[i])
+            if (aw_log_address[i] == address) begin
+              bus_id = aw_log_id[i];
+              bus_edge = aw_log_cycle[i];
+            end
+        end else begin
+          foreach (ar_log_address[i])
+            if (ar_log_address[i] == address) begin
+              bus_id = ar_log_id[i];
+              bus_edge = ar_log_cycle[i];
+            end
+        end
+        new_id.push_back(enable ? 12 : 3);
+        if (bus_id < 0) begin
+          fail($sformatf("apply sweep: no %s for the probe to %08x", write ? "AW" : "AR", address));
+          lag.push_back(0);
+          continue;
+        end
+        if (bus_id != new_id[j])
+          fail($sformatf("apply sweep: %s accepted %0d edges after the held beat took ID %0d, expected %0d of the new table",
+                         kind, k, bus_id, new_id[j]));
+        lag.push_back(bus_edge - accept_edge);
+        if (lag[j] > lag_free) begin
+          held++;
+          if (copy_offset == -1000)
+            copy_offset = bus_edge - lag_free - beat_edge;
+          else if (bus_edge - lag_free - beat_edge != copy_offset)
+            fail($sformatf("apply sweep: a held %s issued after a copy %0d edges after the held beat, another after %0d",
+                           kind, bus_edge - lag_free - beat_edge, copy_offset));
+        end else if (lag[j] < lag_free) begin
+          fail($sformatf("apply sweep: %s on the bus %0d edges after its acceptance", write ? "AW" : "AR", lag[j]));
+        end
+      end
+
+      // Every point before the copy edge waits for it; the one at the copy edge issues right after it.
+      for (int j = 0; j < points; j++) begin
+        int k = j - 3;
+        if (k < copy_offset && lag[j] == lag_free)
+          fail($sformatf("apply sweep: %s accepted %0d edges after the held beat, before the copy at %0d, was not held",
+                         kind, k, copy_offset));
+        if (k >= copy_offset && lag[j] != lag_free)
+          fail($sformatf("apply sweep: %s accepted %0d edges after the held beat, at or after the copy at %0d, was held",
+                         kind, k, copy_offset));
+        if (k == copy_offset)
+          at_copy++;
+      end
+      if (held == 0 || at_copy == 0)
+        fail($sformatf("apply sweep: %0d %ss held and %0d entering at the copy edge; each must occur", held,
+                       kind, at_copy));
+      $display("apply sweep of %ss: copy %0d edges after the held beat, %0d held, %0d accepted at the copy edge",
+               kind, copy_offset, held, at_copy);
+      ahb_write(12'h118, 0);
+      ahb_write(12'h128, 0);
+      apply_table();
+    endtask
+
+    // A pop of two pieces, the second behind a store of its thread whose B is held back, waits at its second
+    // piece while an apply crosses. The copy waits for that store, so the second piece issues after it,
+    // under a table that takes read permission from its block or makes it a device on ID 7.
+    task pop_second_piece(bit device);
+      bit [1:0] thread = 2;
+      bit [31:0] top = stack_area(thread) + 32'h918;
+      bit [31:0] first = stack_area(thread) + 32'h8e0;
+      bit [31:0] second = stack_area(thread) + 32'h900;
+      int faults[$];
+      set_region(3, second, second, device ? {4'd7, 4'b1111} : 8'b0000_0101);
+      b_latency_min = 250;
+      b_latency_max = 250;
+      r_latency_min = 3;
+      r_latency_max = 3;
+      clear_read_logs();
+      wb_log_thread.delete();
+      wb_log_fault.delete();
+      store(thread, 2, second + 8, {$urandom, $urandom});
+      pop(thread, top, 4'd15);
+      wait_offered();
+      wait_cycles(30);
+      if (ar_log_address.size() != 1 || ar_log_address[0] != first)
+        fail($sformatf("bench: %0d ARs before the apply, expected the first piece's alone", ar_log_address.size()));
+      ahb_write(12'h008, 32'h1);
+      if (scoreboard.entries[thread].size() == 0)
+        fail("bench: the store completed before the apply crossed");
+      scoreboard.follow_active_table();
+      wait_apply_done();
+      quiesce("pop at its second piece");
+      b_latency_min = 4;
+      b_latency_max = 4;
+
+      foreach (wb_log_thread[i])
+        if (wb_log_thread[i] == thread)
+          faults.push_back(wb_log_fault[i]);
+      if (faults.size() != 7)
+        fail($sformatf("pop at its second piece: %0d writeback beats, expected 7", faults.size()));
+      else
+        foreach (faults[i])
+          if (faults[i] != (i >= 4 && !device))
+            fail($sformatf("pop at its second piece: beat %0d fault %0d, expected %0d", i, faults[i], i >= 4 && !device));
+      if (device && (ar_log_address.size() != 2 || ar_log_address[1] != second || ar_log_id[1] != 7))
+        fail("pop at its second piece: the second piece did not read on ID 7 of the new device region");
+      if (!device && ar_log_address.size() != 1)
+        fail("pop at its second piece: the second piece read memory without permission");
+      ahb_write(12'h108 + 16 * 3, 0);
+      apply_table();
+    endtask
+
+    task test_apply_cases();
+      bus_default();
+      for (int i = 0; i < 15; i++)
+        ahb_write(12'h108 + 16 * i, 0);
+      set_region(15, 0, 32'hffff_ffc0, 8'b0000_0111);
+      apply_table();
+      quiesce("apply cases start");
+      pop_second_piece(0);
+      pop_second_piece(1);
+      apply_sweep(0);
+      apply_sweep(1);
+      check_tables();
+      memory_check("apply cases");
+    endtask
+
     // A list of names separated by commas runs the tests in turn.
     task run_test();
       string names[$];
@@ -1678,6 +1862,7 @@
         "strobes": test_strobes();
         "full_reads": test_full_reads();
         "id_choice": test_id_choice();
+        "apply_cases": test_apply_cases();
         default: fail($sformatf("no test named %s", name));
       endcase
       quiesce("end of test");
