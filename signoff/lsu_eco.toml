@@ -89,3 +89,7 @@ start = "$base/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["axi_r*", "axi_b*"]
 reason = "the R and B pins move from the south edge to the east edge, where the bus bridge will sit"
+
+[[goal]]
+figure = "bench_full_read_rate_pct"
+min = 99.0
