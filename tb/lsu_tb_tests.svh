@@ -1439,6 +1439,7 @@
       int not_full = 0;
       int not_offered = 0;
       int late_beats = 0;
+      string short_of[$];
       foreach (ar_log_cycle[i]) begin
         issue.push_back(ar_log_cycle[i] - 1);
         free.push_back(-1);
@@ -1478,7 +1479,7 @@
         if (valid != TRACKER) begin
           not_full++;
           if (not_full <= 3)
-            fail($sformatf("%s: %0d read entries valid in cycle %0d, expected %0d", what, valid, c, TRACKER));
+            short_of.push_back($sformatf("%s: %0d read entries valid in cycle %0d, expected %0d", what, valid, c, TRACKER));
         end
         if (taken >= 0)
           issued++;
@@ -1500,6 +1501,8 @@
       end
       if (stalls > 3)
         fail($sformatf("%s: %0d cycles in all freed a read entry and issued no read", what, stalls));
+      foreach (short_of[i])
+        fail(short_of[i]);
       if (not_full > 3)
         fail($sformatf("%s: %0d cycles in all had fewer than %0d read entries valid", what, not_full, TRACKER));
       if (not_offered != 0)
