@@ -250,10 +250,10 @@ to the patches before them instead (the specification's section *150 MHz grade*)
        was never loaded, so all four bits of ``axi_arid`` are X while ``axi_arvalid`` is low
        (two bits in the released design) until the first operation. No transfer is affected.
      - minor
-     - Open. The fix is to load the match bits on an apply only with a head present
-       (``head_change | (apply & valid0)``); it is not applied.
+     - Fixed in the 1.2 RTL of the grade: the match bits load on an apply only with a head present
+       (``head_change | (apply & head_valid)``). The grade's 1.1 layout still carries the released form.
      - lockstep ``forward`` and ``regions`` (idle payload differences only); four-state reset
-       check passes
+       check passes; the 1.2 review's region run (F9)
    * - V5
      - An entry allocated at the edge where the head changes takes the present head's compare, so
        a load sees a store of its block accepted the cycle before.
@@ -307,9 +307,8 @@ to the patches before them instead (the specification's section *150 MHz grade*)
      - The released testbench never reaches the apply cases of V2 and V3, and its model cannot
        judge an apply under traffic, so mutants of those two branches survive every released run.
      - minor
-     - Open. Directed runs for both cases with an oracle for the copy edge are the tests that
-       would catch them; the testbench is locked and they are not added.
-     - grade proof of the head contract; scratch runs
+     - Fixed in the 1.2 testbench: directed runs for both cases with an oracle for the copy edge.
+     - ``regions,apply_cases``, seen to fail on copies of the grade's RTL without either branch
    * - V14
      - The flag compares moved from the issue loop onto the request inputs (``req_addr``,
        ``req_rlist``, ``req_valid``), with about 72 compare sites and the region table's
@@ -323,6 +322,148 @@ to the patches before them instead (the specification's section *150 MHz grade*)
        32 read entries are valid and one frees in that cycle, because ``rd_full`` does not count
        the entry being freed. The IDs freed that cycle are seen by issue, as *ID choice* states.
      - minor
-     - Open. Either *Issue stalls* states that a full tracker frees for the next cycle, or
-       ``rd_full`` counts the freed entry, which changes port behaviour and needs its own review.
-     - scratch run with the tracker kept full (615 such cycles)
+     - Fixed in the 1.2 RTL: ``rd_full`` counts the freed entry and a read takes it at the same edge
+       (*Reads and the tracker*, *Issue stalls*). Open for the layouts until the 1.2 functional ECO
+       ships them; the 1.1 layouts carry the released form.
+     - ``workload,full_reads`` (fails on the 1.1 RTL at 97.0 %, passes on the 1.2 RTL at 100.0 %)
+
+Review of the 1.2 functional ECO
+--------------------------------
+
+The plan for release 1.2 was read against the requirements before the change was made. Each case below was worked
+through the plan's text, and each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The grade's ECO misses 6.67 ns and falls back to its 1.1 layout, but the shared testbench holds the
+       32-entry run, which fails on the 1.1 RTL, so every later sign-off of the grade fails. If only the base
+       closes and the rerun pin move misses its budgets, the ECO revision's frozen check against the changed base
+       sees different logic.
+     - serious
+     - A configuration that falls back keeps its 1.1 layout, RTL and testbench, named in its design file, and its
+       1.1 sign-off. The base and the ECO revision fall back together.
+     - ``make signoff`` on all three configurations at the release commit (not yet run)
+   * - E2
+     - All 32 entries valid, entry 7 the only read of device ID 5; its last beat frees while a read of the same
+       region takes ID 5 and entry 7. Allocation over free would leave the count at 2 with one read outstanding,
+       and one edge would write entry 7's link twice.
+     - moderate
+     - Busy counts add the allocation and subtract the free. A freed entry that was its ID's only one and is
+       taken by the same ID starts a new one-entry list with no link; one that heads a longer list has the new
+       read linked to the tail (*Reads and the tracker*).
+     - ``workload,full_reads`` (10 same-ID only-entry cases, 910 frees of a longer list's head); F1, F2
+   * - E3
+     - A new gate legalized into the tracker shifts a clock gate by one site, and no configuration but the ECO
+       revision has a frozen check, so an untouched tree is claimed but not checked.
+     - moderate
+     - Each configuration gets a frozen check against its own starting layout, and each ECO's change list is
+       handed over.
+     - sign-off frozen check on all three (not yet run); the patch stage locks every register, clock gate and
+       clock buffer and keeps them from repair
+   * - E4
+     - At ``SB_ENTRIES`` = 32, the allowed maximum, 32 sent stores fill all 32 write entries, so "the write
+       tracker is never full" is false, though no stall follows.
+     - minor
+     - The specification states that at most ``SB_ENTRIES`` write entries are valid, so a write never waits for
+       a tracker entry.
+     - specification review
+
+The 1.2 RTL change of the base and of the grade was then reviewed by a reader who had no part in it and had only
+the requirements, the specification and the change. The reader ran one-edge SymbiYosys checks of the tracker from
+any state that meets the local list rules, a 1-induction proof of the grade's registered lowest free entry, random
+simulations of the tracker alone against a reference model (three runs of 40,000 cycles each for the base and the
+grade) and of the grade's request port and region table together, and small mutants of the new logic to see each
+check fail. The reader ran nothing on the whole unit, no timing and no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - case or point checked
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Base, all 32 valid, an R beat frees entry E and a read is taken in the same cycle: E stays valid with its
+       link cleared, the count of an ID that frees one read and takes another is unchanged, an only entry re-taken
+       by its ID becomes a new one-entry list with no link from the freed tail, a longer list's head moves on and
+       the new read is linked to its tail.
+     - none
+     - none
+     - one-edge proof of the base tracker, seen to fail on mutants of the count, ``ryoung`` and ``rd_full``;
+       about 10,400 same-edge allocations a simulation run with no error
+   * - F2
+     - Grade, the same cases with the one-hot choice, and the registered lowest free entry after a same-edge
+       allocation.
+     - none
+     - none
+     - one-edge proof (chosen ID free) and 1-induction proof of the lowest free entry, each seen to fail on a
+       mutant; three simulation runs with no error
+   * - F3
+     - The freed entry in the same cycle's matches, waits and youngest flags, the store buffer's wait on a read's
+       free, the ROB descriptor and the grade's head flags.
+     - none
+     - none
+     - tracker simulation each cycle; the store buffer's wait by reading only
+   * - F4
+     - The free enters issue only as a stall term, the entry choice comes from flops, and no loop is formed.
+     - none
+     - none
+     - input-cone listing of the tracker; loop check of the whole unit, both configurations
+   * - F5
+     - The stall now passes ``r_free`` ahead of ``fire``, and the grade's pointer and link data take the freeing
+       entry's 16:1 lookup.
+     - minor
+     - Check both path groups on the ECO layouts at 7.30 ns and 6.67 ns.
+     - the ECO's path classes (open: the ECO layouts are not built yet)
+   * - F6
+     - Rate at a round trip of exactly 32 cycles, tracker alone.
+     - none
+     - none
+     - 1000 reads in 1000 cycles with the change, 970 without
+   * - F7
+     - The write direction has no full term and the change touches no write logic.
+     - none
+     - none
+     - reading only
+   * - F8
+     - Grade match bits after the V4 fix. With no head after an apply, ``match`` keeps the old table's bits and
+       no longer equals a lookup of the head block, though nothing reads it then. A proof or port comparison that
+       assumes ``match`` equals the lookup in every state needs that qualified by ``head_valid``.
+     - minor
+     - Run the grade's proofs and port comparison with the invariant qualified by ``head_valid``.
+     - region simulation compares ``match`` with a direct lookup whenever a head is present (open: the grade
+       proofs were not run again)
+   * - F9
+     - V4 on the 1.2 grade RTL: an apply before the first operation after reset.
+     - none
+     - none
+     - region simulation: X on the match bits in no cycle with the change, 27 to 48 cycles without
+   * - F10
+     - Base: X on the R port's IDs while no beat is held, where the pins drive X on ``axi_rid``. The new terms stay
+       clean.
+     - minor
+     - See F11.
+     - tracker simulation with X on idle IDs
+   * - F11
+     - Base, in the released RTL: ``rdec = {15'd0, r_free} << r_id`` is X when ``r_id`` is X, though ``r_free``
+       is 0, so a four-state simulation with X on an idle ``axi_rid`` loses count updates. Silicon is not affected.
+     - minor
+     - Open: ``rdec = {16{r_free}} & (16'd1 << r_id)``, as the grade has it. It changes no two-state behaviour and
+       is left for a later change.
+     - tracker simulation with X on idle IDs
+   * - F12
+     - No flop is added by either patch; the grade's lowest free entry resets to 0, the lowest free entry of an
+       empty tracker.
+     - none
+     - none
+     - reading; base case of the induction proof
