@@ -1,13 +1,62 @@
 # RELEASE 1.2 FUNCTIONAL ECO
 # The 1.2 RTL of each configuration is the released RTL with the patches of fix/rtl, built into the ECO's own folder.
-# The release 1.1 layouts in build/lsu and build/lsu_150 stay the ECO's starting points.
+# The release 1.1 layouts in build/lsu and build/lsu_150 stay the ECO's starting points: the logic change is found on
+# the start's netlist, proven equal to a synthesis of the 1.2 RTL at every register, and made on the routed database.
 FIX_BUILD := build/lsu_fix
 GRADE_FIX_BUILD := build/lsu_150_fix
 FIX_PATCHES := fix/rtl/lsu.patch
 GRADE_FIX_PATCHES := $(sort $(wildcard grade/rtl/*.patch)) fix/rtl/lsu_150.patch
+FIX_COMMON := fix/settings.tcl flow/settings.tcl flow/checks.tcl
+FIX_TOOLS := fix/logic_patch.py fix/netsim.py
 
-.PHONY: fix_sources
+.PHONY: fix_sources fix_synth fix_patch fix_check fix_layout
+.SECONDEXPANSION:
 
 fix_sources:
 	@fix/sources.sh $(FIX_BUILD) $(FIX_PATCHES)
 	@fix/sources.sh $(GRADE_FIX_BUILD) $(GRADE_FIX_PATCHES)
+
+# The synthesis of the 1.2 RTL is the patch's target, and sign-off's files.synth for the changed base.
+fix_synth: fix_sources
+	$(MAKE) BUILD=$(FIX_BUILD) RTL_LIST=$(FIX_BUILD)/rtl/lsu.f $(FIX_BUILD)/synth.v
+
+$(FIX_BUILD)/stamps/%.sum: $$(FIX_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FIX_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FIX_INPUTS_patch = $(FIX_TOOLS) $(BUILD)/final.v $(FIX_BUILD)/synth.v
+FIX_INPUTS_logic = fix/logic.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/logic_patch.tcl $(BUILD)/final.odb
+FIX_INPUTS_route = fix/route.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/1_logic.odb
+FIX_INPUTS_repair = fix/repair.tcl $(REPAIR_SCRIPTS) $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/2_route.odb
+FIX_INPUTS_final = fix/final.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/3_repair.odb
+
+# LOGIC PATCH
+fix_patch: $(FIX_BUILD)/logic_patch.tcl
+$(FIX_BUILD)/logic_patch.tcl: $(FIX_BUILD)/stamps/patch.sum
+	python3 fix/logic_patch.py --layout $(BUILD)/final.v --target $(FIX_BUILD)/synth.v $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --patch $@ --report $(FIX_BUILD)/logic_patch.txt > $(FIX_BUILD)/logs/logic_patch.log 2>&1 \
+	    || { tail -20 $(FIX_BUILD)/logs/logic_patch.log; exit 1; }
+	@tail -1 $(FIX_BUILD)/logs/logic_patch.log
+
+# STAGES
+define fix_stage
+$(FIX_BUILD)/$(1).odb: $(FIX_BUILD)/stamps/$(2).sum
+	@mkdir -p $(FIX_BUILD)/logs
+	@echo "fix stage $(2)"
+	@/usr/bin/time -f "fix stage $(2): %e s" env FLOW_BUILD=$(FIX_BUILD) FIX_START=$(BUILD) \
+	    $(PLACE_ROUTE) fix/$(2).tcl > $(FIX_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(FIX_BUILD)/logs/$(2).log; exit 1; }
+endef
+$(eval $(call fix_stage,1_logic,logic))
+$(eval $(call fix_stage,2_route,route))
+$(eval $(call fix_stage,3_repair,repair))
+$(eval $(call fix_stage,final,final))
+
+# EQUIVALENCE AT THE REGISTERS
+# Every register's next state, output and macro input of the patched netlist must equal the synthesis of the 1.2 RTL,
+# as functions of the registers, inputs and macro outputs.
+fix_check: $(FIX_BUILD)/1_logic.odb
+	python3 fix/cut_check.py --golden $(FIX_BUILD)/synth.v --candidate $(FIX_BUILD)/1_logic.v \
+	    $(addprefix --lib ,$(SLOW_LIBS)) --work $(FIX_BUILD)/cut
+
+fix_layout: $(FIX_BUILD)/final.odb

@@ -1,0 +1,157 @@
+source flow/settings.tcl
+
+# START
+# The change is made on the release 1.1 routed database of its configuration.
+set start_dir [expr {[info exists ::env(FIX_START)] ? $::env(FIX_START) : "build/lsu"}]
+set patch_file $build_dir/logic_patch.tcl
+
+# PLACEMENT OF NEW CELLS
+set fill_clearance 10.0               ;# um of fill cleared on each side of a new cell
+
+# SESSION PROCS
+proc set_propagated_clocks {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
+proc patch_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+}
+
+# One new cell of the logic patch, with each pin on its net.
+proc patch_cell {name master_name pins} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "patch: no master $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} { error "patch: cell $name exists" }
+    foreach {pin net_name} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "patch: $master_name has no pin $pin" }
+        $iterm connect [patch_net $net_name]
+    }
+    lappend ::patch_cells $inst
+}
+
+# A load of the start netlist that moves to a new net. Its old net must be the one that the patch was made from.
+proc patch_load {inst_name pin old new} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "patch: no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne [[$block findNet $old] getName]} {
+        error "patch: $inst_name/$pin is not on $old"
+    }
+    $iterm disconnect
+    $iterm connect [patch_net $new]
+    lappend ::patch_nets $net [$iterm getNet]
+    lappend ::patch_loads $inst
+}
+
+# Each new cell goes to the middle of the cells it connects to that already have a place, which are its driver and
+# loads; cells that connect only to new cells follow them on later passes.
+proc place_patch_cells {} {
+    set placed [dict create]
+    # A buffer that copies a register's output for the patch goes beside that register, so that its wire stays short.
+    foreach inst $::patch_cells {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} continue
+        lassign [[$driver getInst] getLocation] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed $inst 1
+    }
+    foreach pass {1 2 3 4} {
+        foreach inst $::patch_cells {
+            if {[dict exists $placed $inst]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[lsearch -exact $::patch_cells $neighbour] >= 0 && ![dict exists $placed $neighbour]} continue
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {![llength $xs]} continue
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set placed $inst 1
+        }
+    }
+    if {[dict size $placed] != [llength $::patch_cells]} { error "patch: [llength $::patch_cells] cells, [dict size $placed] placed" }
+}
+
+# Registers, clock gates and the clock tree's cells and nets are kept from every repair of the patch.
+proc keep_clock_tree {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} { set clock 1 }
+        }
+        if {[$master isSequential] || [string match *lgcp* [$master getName]] || $clock} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
+    }
+    puts "kept from repair: $kept registers, clock gates and clock buffers"
+}
+
+# Only the given cells move. Fill near them is taken out first, every other cell is LOCKED while the legalizer runs,
+# and each cell gets its own status back afterwards. The gaps are filled again after detailed routing.
+proc legalize_only {insts} {
+    set block [ord::get_db_block]
+    set clearance [ord::microns_to_dbu $::fill_clearance]
+    set row_height [ord::microns_to_dbu $::row_height]
+    set movable [dict create]
+    foreach inst $insts { dict set movable $inst 1 }
+    set windows {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $row_height}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $row_height}]]
+    }
+    set removed 0
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $movable $inst]} continue
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            set box [$inst getBBox]
+            set near 0
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1; break }
+            }
+            if {$near} {
+                odb::dbInst_destroy $inst
+                incr removed
+                continue
+            }
+        }
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement -max_displacement $::detail_max_displacement
+    foreach {inst status} $statuses { $inst setPlacementStatus $status }
+    puts "legalized [llength $insts] cells, $removed fill cells taken out beside them"
+}
