@@ -66,9 +66,15 @@ if len(levels) != len(registers) + len(inputs) + len(macro_outputs):
     sys.exit('cut_check: the input pattern has %d of %d inputs' % (len(levels),
                                                                    len(registers) + len(inputs) + len(macro_outputs)))
 if args.state:
-    state = {'registers': {name: levels[index] for index, name in enumerate(registers)},
-             'inputs': {name: levels[len(registers) + index] for index, name in enumerate(inputs) if name not in held},
-             'macros': {key: levels[len(registers) + len(inputs) + index] for index, key in enumerate(macro_outputs)},
-             'differing': failing}
-    json.dump(state, open(args.state, 'w'), indent=0, sort_keys=True)
+    # One line a state, appended to the file; its first line names the registers, inputs and macro outputs.
+    names = ['registers:' + name for name in registers] + ['inputs:' + name for name in inputs] + \
+        ['macros:' + key for key in macro_outputs]
+    line = ''.join(str(levels[index]) if not (index >= len(registers) and index < len(registers) + len(inputs)
+                                              and inputs[index - len(registers)] in held) else '0'
+                   for index in range(len(names)))
+    new = not os.path.exists(args.state)
+    with open(args.state, 'a') as out:
+        if new:
+            out.write(' '.join(names) + '\n')
+        out.write(line + '\n')
 sys.exit(1)

@@ -1,7 +1,7 @@
 source fix/settings.tcl
 source flow/checks.tcl
 set_thread_count $threads
-read_db $build_dir/3_repair.odb
+read_db $build_dir/4_repair.odb
 load_scenes
 set_propagated_clocks
 set reports $build_dir/reports

@@ -9,7 +9,7 @@ GRADE_FIX_PATCHES := $(sort $(wildcard grade/rtl/*.patch)) fix/rtl/lsu_150.patch
 FIX_COMMON := fix/settings.tcl flow/settings.tcl flow/checks.tcl
 FIX_TOOLS := fix/logic_patch.py fix/netsim.py
 
-.PHONY: fix_sources fix_synth fix_patch fix_check fix_layout
+.PHONY: fix_sources fix_synth fix_patch fix_check fix_layout fix_changes fix
 .SECONDEXPANSION:
 
 fix_sources:
@@ -25,16 +25,20 @@ $(FIX_BUILD)/stamps/%.sum: $$(FIX_INPUTS_$$*) FORCE
 	@sha256sum $(FIX_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FIX_INPUTS_patch = $(FIX_TOOLS) $(BUILD)/final.v $(FIX_BUILD)/synth.v
+FIX_STATES := fix/states/base.txt
+FIX_INPUTS_patch = $(FIX_TOOLS) $(FIX_STATES) $(BUILD)/final.v $(FIX_BUILD)/synth.v
 FIX_INPUTS_logic = fix/logic.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/logic_patch.tcl $(BUILD)/final.odb
 FIX_INPUTS_route = fix/route.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/1_logic.odb
 FIX_INPUTS_repair = fix/repair.tcl $(REPAIR_SCRIPTS) $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/2_route.odb
-FIX_INPUTS_final = fix/final.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/3_repair.odb
+FIX_INPUTS_repair_again = fix/repair_again.tcl fix/repair.tcl $(REPAIR_SCRIPTS) $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/3_repair.odb
+FIX_INPUTS_final = fix/final.tcl $(FIX_COMMON) $(SDC_BOTH) $(FIX_BUILD)/4_repair.odb
 
 # LOGIC PATCH
 fix_patch: $(FIX_BUILD)/logic_patch.tcl
 $(FIX_BUILD)/logic_patch.tcl: $(FIX_BUILD)/stamps/patch.sum
+	@mkdir -p $(FIX_BUILD)/logs
 	python3 fix/logic_patch.py --layout $(BUILD)/final.v --target $(FIX_BUILD)/synth.v $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --fast-allocation --single-as-needed --state $(FIX_STATES) \
 	    --patch $@ --report $(FIX_BUILD)/logic_patch.txt > $(FIX_BUILD)/logs/logic_patch.log 2>&1 \
 	    || { tail -20 $(FIX_BUILD)/logs/logic_patch.log; exit 1; }
 	@tail -1 $(FIX_BUILD)/logs/logic_patch.log
@@ -50,13 +54,37 @@ endef
 $(eval $(call fix_stage,1_logic,logic))
 $(eval $(call fix_stage,2_route,route))
 $(eval $(call fix_stage,3_repair,repair))
+$(eval $(call fix_stage,4_repair,repair_again))
 $(eval $(call fix_stage,final,final))
 
 # EQUIVALENCE AT THE REGISTERS
-# Every register's next state, output and macro input of the patched netlist must equal the synthesis of the 1.2 RTL,
-# as functions of the registers, inputs and macro outputs.
-fix_check: $(FIX_BUILD)/1_logic.odb
+# Every register's next state, output and macro input of the patched netlist, and of the final one after repair, must
+# equal the synthesis of the 1.2 RTL, as functions of the registers, inputs and macro outputs. A difference found
+# here is added to the patch's states with --state, which the next patch then meets.
+fix_check: $(FIX_BUILD)/final.odb
 	python3 fix/cut_check.py --golden $(FIX_BUILD)/synth.v --candidate $(FIX_BUILD)/1_logic.v \
-	    $(addprefix --lib ,$(SLOW_LIBS)) --work $(FIX_BUILD)/cut
+	    $(addprefix --lib ,$(SLOW_LIBS)) --work $(FIX_BUILD)/cut_logic
+	python3 fix/cut_check.py --golden $(FIX_BUILD)/synth.v --candidate $(FIX_BUILD)/final.v \
+	    $(addprefix --lib ,$(SLOW_LIBS)) --work $(FIX_BUILD)/cut_final
 
 fix_layout: $(FIX_BUILD)/final.odb
+
+# GDS
+$(FIX_BUILD)/lsu.gds: $(FIX_BUILD)/final.odb flow/gds.py
+	klayout -zz -rd design=$(TOP) -rd def_file=$(FIX_BUILD)/final.def -rd gds_out=$@ -rd tech_file=$(PLATFORM)/sg13g2.lyt \
+	    -rd map_file=$(PLATFORM)/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	    -rd allow_empty='$(GDS_EMPTY)' -r flow/gds.py > $(FIX_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FIX_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(FIX_BUILD)/logs/gds.log
+
+# CHANGED INSTANCES
+# The list of the base's functional ECO, counted from its release 1.1 layout, with no clock tree change allowed. The
+# committed copy in fix/ is compared with it at sign-off.
+FIX_EMPTY_CLOCKS := $(FIX_BUILD)/reports/no_port_registers.txt
+$(FIX_BUILD)/changed_instances.txt: $(FIX_BUILD)/final.odb $(BUILD)/final.odb eco/changed_instances.tcl
+	@mkdir -p $(FIX_BUILD)/reports && : > $(FIX_EMPTY_CLOCKS)
+	tclsh eco/changed_instances.tcl $(BUILD)/final.def $(FIX_BUILD)/final.def $(FIX_EMPTY_CLOCKS) $(FIX_EMPTY_CLOCKS) $@
+
+fix_changes: $(FIX_BUILD)/changed_instances.txt
+	tclsh eco/check_changes.tcl $(FIX_BUILD)/changed_instances.txt
+
+fix: $(FIX_BUILD)/lsu.gds fix_changes fix_check

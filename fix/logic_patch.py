@@ -29,6 +29,10 @@ parser.add_argument('--reference', help='Yosys JSON of the released RTL, for RTL
 parser.add_argument('--target', required=True)
 parser.add_argument('--lib', action='append', required=True)
 parser.add_argument('--grade', action='store_true')
+parser.add_argument('--single-as-needed', action='store_true',
+                    help='a single valid bit load takes the view after the free only where the vectors ask for it')
+parser.add_argument('--fast-allocation', action='store_true',
+                    help='nets of the valid bits first take the allocation view, without the free, where it serves')
 parser.add_argument('--patch', required=True)
 parser.add_argument('--report', required=True)
 parser.add_argument('--seed', type=int, default=12)
@@ -135,8 +139,26 @@ for key in layout.macro_outputs:
 # pointers and the busy counts afresh, so that the freeing entry, its ID's list and the ID choice vary around it.
 VARIED = re.compile(r'^u_tracker\.(rhead_ptr|rtail_ptr|rnext_valid|rcount|wcount|g_read\[\d+\]\.(next_r|id_r))\[|'
                     r'^u_axi_port\.r_(port|skid)\[(67|68|69|70)\]$')
-for block, path in enumerate(args.state):
-    state = json.load(open(path))
+def read_states(paths):
+    """States from files of cut_check.py: a first line that names every register, input and macro output, then one
+    line of 0 and 1 a state."""
+    states = []
+    for path in paths:
+        with open(path) as lines:
+            names = lines.readline().split()
+            for line in lines:
+                line = line.strip()
+                if not line:
+                    continue
+                state = {'registers': {}, 'inputs': {}, 'macros': {}}
+                for name, level in zip(names, line):
+                    group, key = name.split(':', 1)
+                    state[group][key] = int(level)
+                states.append(state)
+    return states
+
+
+for block, state in enumerate(read_states(args.state)):
     bits = ((1 << 64) - 1) << (64 * block % WIDTH)
     first = 1 << (64 * block % WIDTH)
     for group, prefix in (('registers', 'register '), ('inputs', 'input '), ('macros', 'macro ')):
@@ -146,7 +168,7 @@ for block, path in enumerate(args.state):
                 continue
             held = first if VARIED.match(name) else bits
             free[key] = (free[key] | held) if level else (free[key] & ~held)
-note('%d states of earlier checks taken as vectors' % len(args.state))
+note('%d states of earlier checks taken as vectors' % block if args.state else '0 states of earlier checks taken as vectors')
 
 # States of a testbench run fill the top of the vector space, one a vector, from the last vector down. They hold the
 # full tracker with an entry freed and a read taken in the same cycle, which random states seldom reach.
@@ -238,7 +260,7 @@ def new_name(kind):
 
 OUTPUT_PIN = {'sg13g2_or2_1': 'X', 'sg13g2_and2_1': 'X', 'sg13g2_and3_1': 'X', 'sg13g2_mux2_1': 'X',
               'sg13g2_mux4_1': 'X', 'sg13g2_or2_2': 'X', 'sg13g2_nor2b_2': 'Y', 'sg13g2_and3_2': 'X',
-              'sg13g2_mux2_2': 'X', 'sg13g2_nor2_2': 'Y', 'sg13g2_and2_2': 'X', 'sg13g2_a21o_1': 'X', 'sg13g2_a21o_2': 'X', 'sg13g2_a21oi_1': 'Y', 'sg13g2_a21oi_2': 'Y',
+              'sg13g2_mux2_2': 'X', 'sg13g2_buf_4': 'X', 'sg13g2_buf_8': 'X', 'sg13g2_inv_2': 'Y', 'sg13g2_nor2_2': 'Y', 'sg13g2_and2_2': 'X', 'sg13g2_a21o_1': 'X', 'sg13g2_a21o_2': 'X', 'sg13g2_a21oi_1': 'Y', 'sg13g2_a21oi_2': 'Y',
               'sg13g2_nor2b_1': 'Y', 'sg13g2_nand2b_1': 'Y', 'sg13g2_inv_1': 'Y', 'sg13g2_nand4_1': 'Y',
               'sg13g2_nor4_1': 'Y', 'sg13g2_nor2_1': 'Y', 'sg13g2_nand3_1': 'Y', 'sg13g2_nand2_1': 'Y', 'sg13g2_buf_2': 'X'}
 
@@ -294,13 +316,16 @@ valid_index = {net: entry for entry, net in enumerate(valid_nets)}
 skid_valid = register_net('u_axi_port.r_skid_valid')
 
 
-def copy(net):
-    return cell('r_copy', 'sg13g2_buf_2', A=net)
+def copy(net, master='sg13g2_buf_2'):
+    return cell('r_copy', master, A=net)
 
 
-skid_select = copy(skid_valid)
-port_id = [copy(register_net('u_axi_port.r_port[%d]' % (67 + bit))) for bit in range(4)]
-skid_id = [copy(register_net('u_axi_port.r_skid[%d]' % (67 + bit))) for bit in range(4)]
+# Each of the two low ID bits selects 24 multiplexers, the high bits 6.
+skid_select = copy(skid_valid, 'sg13g2_buf_4')
+port_id = [copy(register_net('u_axi_port.r_port[%d]' % (67 + bit)), 'sg13g2_buf_8' if bit < 2 else 'sg13g2_buf_4')
+           for bit in range(4)]
+skid_id = [copy(register_net('u_axi_port.r_skid[%d]' % (67 + bit)), 'sg13g2_buf_8' if bit < 2 else 'sg13g2_buf_4')
+           for bit in range(4)]
 
 
 def select16(nets, select):
@@ -342,7 +367,7 @@ all_valid = cell('valid_and', 'sg13g2_and2_1', A=halves[0], B=halves[1])
 # ends the decode, often merged into the gate that patches a net.
 literal = {}
 for bit, (net, inverted) in enumerate(r_entry):
-    complement = cell('entry_inv', 'sg13g2_inv_1', A=net)
+    complement = cell('entry_inv', 'sg13g2_inv_2', A=net)
     literal[bit, 1] = complement if inverted else net
     literal[bit, 0] = net if inverted else complement
 low_decode = {}
@@ -355,10 +380,10 @@ def decoded(entry):
     """(all_valid & low bits of entry, high bits of entry), whose AND is all_valid & (r_entry == entry)"""
     low, high = entry & 3, entry >> 2
     if low not in low_decode:
-        low_decode[low] = cell('entry_low', 'sg13g2_and3_1', A=all_valid, B=literal[0, low & 1],
+        low_decode[low] = cell('entry_low', 'sg13g2_and3_2', A=all_valid, B=literal[0, low & 1],
                                C=literal[1, low >> 1])
     if high not in high_decode:
-        high_decode[high] = cell('entry_high', 'sg13g2_and3_1', A=literal[2, high & 1], B=literal[3, high >> 1 & 1],
+        high_decode[high] = cell('entry_high', 'sg13g2_and3_2', A=literal[2, high & 1], B=literal[3, high >> 1 & 1],
                                  C=literal[4, high >> 2])
     return low_decode[low], high_decode[high]
 
@@ -367,7 +392,7 @@ def freeing(entry):
     """all_valid & (r_entry == entry): the entry that would free while all are valid, without the free itself"""
     if entry not in full_entry:
         low, high = decoded(entry)
-        full_entry[entry] = cell('entry_full', 'sg13g2_and2_1', A=low, B=high)
+        full_entry[entry] = cell('entry_full', 'sg13g2_and2_2', A=low, B=high)
     return full_entry[entry]
 
 
@@ -432,6 +457,7 @@ for name in pure_cells:
 
 ALL_ONES = 1 << 32
 stall_nets = []
+slow_view = {}
 patched_boundary = 0
 unchanged_boundary = 0
 for net in sorted(pure, key=lambda n: (bin(pure[n]).count('1'), n)):
@@ -462,6 +488,16 @@ for net in sorted(pure, key=lambda n: (bin(pure[n]).count('1'), n)):
         fixed = cell('alloc_or', 'sg13g2_a21o_%d' % strength, A1=term, A2=r_free, B1=net)
     else:
         fixed = cell('alloc_and', 'sg13g2_a21oi_%d' % strength, A1=term, A2=r_free, B1=inverted(net))
+    if args.fast_allocation:
+        # The allocation alone reads the value only under rd_alloc, which a full tracker without a free never
+        # raises, so its loads can do without the free. Loads of other logic go to the view after the free below.
+        if constant == 0:
+            quick = cell('alloc_or', 'sg13g2_or2_%d' % strength, A=net, B=term)
+        else:
+            quick = cell('alloc_and', 'sg13g2_nor2b_%d' % strength, A=term, B_N=net)
+        for instance, pin in loads:
+            slow_view[instance, pin] = fixed
+        fixed = quick
     for instance, pin in loads:
         move_load(instance, pin, fixed)
     patched_boundary += 1
@@ -578,13 +614,15 @@ views = {}
 for entry, current, inverted_bit, instance, pin in single:
     if (entry, inverted_bit) not in views:
         if inverted_bit:
-            views[entry, inverted_bit] = cell('freed_valid_n', 'sg13g2_a21o_1', A1=freeing(entry), A2=r_free,
+            views[entry, inverted_bit] = cell('freed_valid_n', 'sg13g2_a21o_2', A1=freeing(entry), A2=r_free,
                                               B1=inverted(valid_nets[entry]))
         else:
-            views[entry, inverted_bit] = cell('freed_valid', 'sg13g2_a21oi_1', A1=freeing(entry), A2=r_free,
+            views[entry, inverted_bit] = cell('freed_valid', 'sg13g2_a21oi_2', A1=freeing(entry), A2=r_free,
                                               B1=inverted(valid_nets[entry]))
-    move_load(instance, pin, views[entry, inverted_bit])
-note('%d single-bit loads of the valid bits take the bit after the free' % len(single))
+    if not args.single_as_needed:
+        move_load(instance, pin, views[entry, inverted_bit])
+if not args.single_as_needed:
+    note('%d single-bit loads of the valid bits take the bit after the free' % len(single))
 base_bad = mismatches(patched_layout())
 note('with every load on the valid bits after the free: %d points differ from the changed RTL' % len(base_bad))
 
@@ -727,6 +765,40 @@ def try_load(instance, pin, net, accept):
 def nearer(before, after):
     return weight(after) < weight(before) and all(key in before for key in after)
 
+
+# LOADS OF OTHER LOGIC
+# A load on the allocation view that serves other logic, which the change leaves as it was, goes back to its old net;
+# one that serves both goes to the view after the free.
+if args.fast_allocation:
+    switched = 0
+    returned = 0
+    for (instance, pin), net in sorted(slow_view.items()):
+        if not base_bad:
+            break
+        old = layout.instances[instance][1][pin]
+        if try_load(instance, pin, old, nearer):
+            del moved_loads[instance, pin]
+            returned += 1
+        elif try_load(instance, pin, net, nearer):
+            move_load(instance, pin, net)
+            switched += 1
+    note('%d loads of the allocation view go back to their old net' % returned)
+    note('%d loads of the allocation view take the view after the free; %d points, %d vectors differ'
+         % (switched, len(base_bad), weight(base_bad)))
+
+# SINGLE LOADS AS NEEDED
+# A single valid bit load that serves the allocation, or joins it with the entry's hold, takes the bit after the
+# free; one that serves a match or the hold alone keeps the register, which excludes a freeing entry already.
+if args.single_as_needed:
+    taken_single = 0
+    for entry, current, inverted_bit, instance, pin in single:
+        if not base_bad:
+            break
+        if try_load(instance, pin, views[entry, inverted_bit], nearer):
+            move_load(instance, pin, views[entry, inverted_bit])
+            taken_single += 1
+    note('%d of %d single-bit loads take the bit after the free; %d points, %d vectors differ'
+         % (taken_single, len(single), len(base_bad), weight(base_bad)))
 
 # LOADS WITHOUT ROOM
 # A load that had little slack in the start layout goes back to its old net wherever the patched netlist still

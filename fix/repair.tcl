@@ -1,7 +1,11 @@
 source fix/settings.tcl
 source flow/checks.tcl
 set_thread_count $threads
-read_db $build_dir/2_route.odb
+if {![info exists repair_from]} {
+    set repair_from 2_route
+    set repair_to 3_repair
+}
+read_db $build_dir/$repair_from.odb
 load_scenes
 set_propagated_clocks
 set_dont_use $dont_use
@@ -11,7 +15,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # EXTRACTED TIMING
-extract_layout $build_dir/2_route.spef
+extract_layout $build_dir/$repair_from.spef
 report_scenes
 
 # REPAIR
@@ -19,12 +23,23 @@ report_scenes
 # other path met them before the patch, so only the patch's paths and their neighbours change.
 remove_fillers
 keep_clock_tree
+keep_start_cells
+set start_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fix12_* [$inst getName]]} { dict set start_names [$inst getName] 1 }
+}
 global_route -start_incremental
 source $repair_hook
 repair_design
 repair_timing -setup -hold -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
-detailed_placement -max_displacement $detail_max_displacement
+# Only the patch's cells and the buffers that repair added are legalized; every start cell stays where it was.
+set placed_anew {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $start_names [$inst getName]]} { lappend placed_anew $inst }
+}
+legalize_only $placed_anew
 global_route -end_incremental
+release_start_cells
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $route_seed \
     -bridge_antennas -output_drc $reports/repair_drc.rpt -verbose 1
@@ -35,4 +50,4 @@ check_macros
 check_supplies
 puts "antenna violations after the repair: [check_antennas -report_file $reports/repair_antennas.rpt]"
 
-save_stage 3_repair
+save_stage $repair_to

@@ -96,6 +96,27 @@ proc place_patch_cells {} {
     if {[dict size $placed] != [llength $::patch_cells]} { error "patch: [llength $::patch_cells] cells, [dict size $placed] placed" }
 }
 
+# Every cell of the start layout is kept from the repair of the patch, which may size the patch's own cells and add
+# buffers, but neither resizes nor moves a start cell.
+# A start cell is locked in place as well, because repair otherwise nudges neighbours aside to fit its buffers.
+proc keep_start_cells {} {
+    set kept 0
+    set ::start_status [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match fix12_* [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        $inst setDoNotTouch 1
+        dict set ::start_status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+        incr kept
+    }
+    puts "kept from repair: $kept cells of the start layout"
+}
+
+proc release_start_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch 0 }
+    dict for {inst status} $::start_status { $inst setPlacementStatus $status }
+}
+
 # Registers, clock gates and the clock tree's cells and nets are kept from every repair of the patch.
 proc keep_clock_tree {} {
     set kept 0
