@@ -1,7 +1,8 @@
 # ECO REVISION
-# The R and B pins move to the east edge on a copy of the base's final database. Stages rerun when the content of
-# their inputs changes, as the base stages do.
+# The R and B pins move to the east edge on a copy of the base's final database, since release 1.2 the base after
+# its functional ECO. Stages rerun when the content of their inputs changes, as the base stages do.
 ECO_BUILD := build/lsu_eco
+ECO_START := build/lsu_fix
 ECO_COMMON := eco/settings.tcl flow/settings.tcl flow/checks.tcl
 
 .PHONY: eco eco_changes eco_cases
@@ -12,12 +13,12 @@ $(ECO_BUILD)/stamps/%.sum: $$(ECO_INPUTS_$$*) FORCE
 	@sha256sum $(ECO_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ECO_INPUTS_base = eco/base.tcl $(ECO_COMMON) $(SDC_BOTH) $(BUILD)/final.odb
-ECO_INPUTS_pins = eco/pins.tcl $(ECO_COMMON) constraints/lsu_func.sdc $(BUILD)/final.odb
+ECO_INPUTS_base = eco/base.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_START)/final.odb
+ECO_INPUTS_pins = eco/pins.tcl $(ECO_COMMON) constraints/lsu_func.sdc $(ECO_START)/final.odb
 ECO_INPUTS_route_global = eco/route_global.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_BUILD)/1_pins.odb
 ECO_INPUTS_route_detail = eco/route_detail.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_BUILD)/2_route_global.odb
 ECO_INPUTS_final = eco/final.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_BUILD)/3_route_detail.odb
-ECO_INPUTS_changes = eco/changed_instances.tcl $(BUILD)/final.def $(ECO_BUILD)/final.def \
+ECO_INPUTS_changes = eco/changed_instances.tcl $(ECO_START)/final.def $(ECO_BUILD)/final.def \
 	$(ECO_BUILD)/reports/base_port_registers.txt $(ECO_BUILD)/reports/port_registers.txt
 
 # STAGES
@@ -25,7 +26,7 @@ define eco_stage
 $(ECO_BUILD)/$(1): $(ECO_BUILD)/stamps/$(2).sum
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco stage $(2)"
-	@/usr/bin/time -f "eco stage $(2): %e s" env FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) \
+	@/usr/bin/time -f "eco stage $(2): %e s" env FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_START) \
 	    $(PLACE_ROUTE) eco/$(2).tcl > $(ECO_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
 endef
 $(eval $(call eco_stage,reports/base_port_registers.txt,base))
@@ -46,7 +47,7 @@ $(ECO_BUILD)/lsu.gds: $(ECO_BUILD)/final.odb flow/gds.py
 # The list is written again when either layout changes and checked against the ECO's limits. The committed copy in
 # eco/ is compared with it at sign-off.
 $(ECO_BUILD)/changed_instances.txt: $(ECO_BUILD)/stamps/changes.sum
-	tclsh eco/changed_instances.tcl $(BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/base_port_registers.txt \
+	tclsh eco/changed_instances.tcl $(ECO_START)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/base_port_registers.txt \
 	    $(ECO_BUILD)/reports/port_registers.txt $@
 
 eco_changes: $(ECO_BUILD)/changed_instances.txt

@@ -1,10 +1,12 @@
 include = "signoff/lsu.limits.toml"
 design = "design.json"
 
+# Release 1.2 ships the base as the functional ECO on its release 1.1 layout. files.synth is the synthesis of the
+# 1.2 RTL, which the equivalence check compares with the changed layout.
 [files]
-synth = "build/lsu/synth.v"
-def = "build/lsu/final.def"
-gds = "build/lsu/lsu.gds"
+synth = "build/lsu_fix/synth.v"
+def = "build/lsu_fix/final.def"
+gds = "build/lsu_fix/lsu.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +25,10 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[rebuilt]]
 committed = "doc/pins_base.csv"
 built = "build/lsu/handoff/lsu_pins.csv"
+
+[[rebuilt]]
+committed = "fix/changed_instances.txt"
+built = "build/lsu_fix/changed_instances.txt"
 
 [[allow]]
 what = "constant_output"
@@ -75,3 +81,10 @@ reason = "scan mode bypasses the reset synchronizers so that the tester drives e
 [[goal]]
 figure = "bench_full_read_rate_pct"
 min = 99.0
+
+# The functional ECO keeps every register, clock gate, clock buffer, macro, pin and the outline of the release 1.1
+# layout; only logic cells and buffers are added. Logic is left out of keep, because the change is a change of logic.
+[frozen]
+start = "build/lsu/final.def"
+keep = ["ports", "clock_tree", "pins", "outline"]
+reason = "release 1.2 changes the read tracker's allocation logic by a functional ECO on the routed release 1.1 layout"

@@ -3,7 +3,7 @@ design = "design.json"
 
 # Paths of the two revisions, so that a copy of either can be judged in place.
 [vars]
-base = "build/lsu"
+base = "build/lsu_fix"
 eco = "build/lsu_eco"
 
 [files]
