@@ -357,6 +357,20 @@ and have time to spare after them. The skew over registers and SRAM clock pins i
 +0.100 ns at slow and hold +0.094 ns at fast, and the timing views agree with the flat layout within 8.2 ps at every
 corner in both modes.
 
+Release 1.2: a full read tracker
+--------------------------------
+
+From release 1.2 a read no longer waits a cycle when all 32 read entries are valid and the last R beat of one of
+them is taken: the read takes that entry at the same edge. At the ports this shows as follows. The last beat of a
+read is transferred at edge h and frees its entry in cycle h + 1, and a read at the head of issue in that cycle
+shows on AR from cycle h + 2, where release 1.1 showed it from h + 3. With every R beat 30 edges after its AR, the
+block keeps one read a cycle on AR with 32 reads outstanding (``full_read_rate_pct`` 100 % in the testbench run
+``workload,full_reads``, against 97.0 % for release 1.1). A read whose entry frees and that takes the same ID as the
+freed read leaves AR in the same order as before; the R beats of an ID still return to the reads of that ID in
+issue order. Nothing else at the ports changes. The base and the ECO revision carry the change from release 1.2
+on; its layouts and views are being made and are not yet handed over (the run record *Functional ECO of release 1.2*
+gives their state).
+
 Clocks, resets and test
 -----------------------
 
