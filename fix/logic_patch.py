@@ -31,6 +31,8 @@ parser.add_argument('--lib', action='append', required=True)
 parser.add_argument('--grade', action='store_true')
 parser.add_argument('--single-as-needed', action='store_true',
                     help='a single valid bit load takes the view after the free only where the vectors ask for it')
+parser.add_argument('--other-after-free', action='store_true',
+                    help='loads of other logic take the view after the free rather than their old net')
 parser.add_argument('--fast-allocation', action='store_true',
                     help='nets of the valid bits first take the allocation view, without the free, where it serves')
 parser.add_argument('--patch', required=True)
@@ -247,6 +249,14 @@ def find_net(rtl_name):
     fail('no layout net carries RTL signal %s' % rtl_name)
 
 
+def netsim_gate(netlist, entry):
+    """The clock gate in front of a register, through the clock tree's buffers."""
+    driver = netlist.driver.get(entry['clock'])
+    while driver is not None and netlist.instances[driver[0]][0].startswith(('sg13g2_buf', 'sg13g2_inv')):
+        driver = netlist.driver.get(netlist.instances[driver[0]][1]['A'])
+    return driver[0] if driver is not None and 'GATE' in netlist.instances[driver[0]][1] else None
+
+
 # PATCH BOOKKEEPING
 new_cells = []          # (name, master, {pin: net})
 moved_loads = {}        # (instance, pin) -> (old net, new net); a later move of a load replaces the earlier one
@@ -260,7 +270,7 @@ def new_name(kind):
 
 OUTPUT_PIN = {'sg13g2_or2_1': 'X', 'sg13g2_and2_1': 'X', 'sg13g2_and3_1': 'X', 'sg13g2_mux2_1': 'X',
               'sg13g2_mux4_1': 'X', 'sg13g2_or2_2': 'X', 'sg13g2_nor2b_2': 'Y', 'sg13g2_and3_2': 'X',
-              'sg13g2_mux2_2': 'X', 'sg13g2_buf_4': 'X', 'sg13g2_buf_8': 'X', 'sg13g2_inv_2': 'Y', 'sg13g2_nor2_2': 'Y', 'sg13g2_and2_2': 'X', 'sg13g2_a21o_1': 'X', 'sg13g2_a21o_2': 'X', 'sg13g2_a21oi_1': 'Y', 'sg13g2_a21oi_2': 'Y',
+              'sg13g2_or3_1': 'X', 'sg13g2_or4_1': 'X', 'sg13g2_mux2_2': 'X', 'sg13g2_buf_4': 'X', 'sg13g2_buf_8': 'X', 'sg13g2_inv_2': 'Y', 'sg13g2_nor2_2': 'Y', 'sg13g2_and2_2': 'X', 'sg13g2_a21o_1': 'X', 'sg13g2_a21o_2': 'X', 'sg13g2_a21oi_1': 'Y', 'sg13g2_a21oi_2': 'Y',
               'sg13g2_nor2b_1': 'Y', 'sg13g2_nand2b_1': 'Y', 'sg13g2_inv_1': 'Y', 'sg13g2_nand4_1': 'Y',
               'sg13g2_nor4_1': 'Y', 'sg13g2_nor2_1': 'Y', 'sg13g2_nand3_1': 'Y', 'sg13g2_nand2_1': 'Y', 'sg13g2_buf_2': 'X'}
 
@@ -366,10 +376,10 @@ all_valid = cell('valid_and', 'sg13g2_and2_1', A=halves[0], B=halves[1])
 # The two low bits are decoded together with all_valid and r_free, the three high bits apart, and one AND of the two
 # ends the decode, often merged into the gate that patches a net.
 literal = {}
-for bit, (net, inverted) in enumerate(r_entry):
+for bit, (net, flipped) in enumerate(r_entry):
     complement = cell('entry_inv', 'sg13g2_inv_2', A=net)
-    literal[bit, 1] = complement if inverted else net
-    literal[bit, 0] = net if inverted else complement
+    literal[bit, 1] = complement if flipped else net
+    literal[bit, 0] = net if flipped else complement
 low_decode = {}
 high_decode = {}
 full_entry = {}
@@ -414,7 +424,28 @@ def full_term(wanted):
                 if key not in full_bit:
                     full_bit[key] = cell('entry_bit', 'sg13g2_and2_1', A=all_valid, B=literal[bit, level])
                 return full_bit[key]
-    return None
+    # Any other set of entries: an OR of their decodes, or the complement of the OR of the others.
+    zeros = [entry for entry in range(32) if not wanted[entry]]
+    if len(ones) <= len(zeros):
+        return any_of([freeing(entry) for entry in ones])
+    return cell('alloc_not', 'sg13g2_nor2b_1', A=any_of([freeing(entry) for entry in zeros]), B_N=all_valid)
+
+
+def any_of(nets):
+    while len(nets) > 1:
+        grouped = []
+        for start in range(0, len(nets), 4):
+            group = nets[start:start + 4]
+            if len(group) == 1:
+                grouped.append(group[0])
+            elif len(group) == 2:
+                grouped.append(cell('entry_any', 'sg13g2_or2_1', A=group[0], B=group[1]))
+            elif len(group) == 3:
+                grouped.append(cell('entry_any', 'sg13g2_or3_1', A=group[0], B=group[1], C=group[2]))
+            else:
+                grouped.append(cell('entry_any', 'sg13g2_or4_1', A=group[0], B=group[1], C=group[2], D=group[3]))
+        nets = grouped
+    return nets[0]
 
 
 inverse = {}
@@ -504,53 +535,66 @@ for net in sorted(pure, key=lambda n: (bin(pure[n]).count('1'), n)):
 note('allocation view: %d nets patched, %d unchanged' % (patched_boundary, unchanged_boundary))
 
 # STALL
-if len(stall_nets) != 1:
-    fail('expected one AND of all valid bits for the stall, found %d' % len(stall_nets))
-stall_net, stall_level = stall_nets[0]
-loads = [(i, p) for i, p in layout.loads[stall_net] if i not in pure_cells]
-if stall_level == 0:
-    # NAND of the valid bits: not full unless all valid and nothing frees
-    fixed = cell('stall_free', 'sg13g2_nand2b_1', A_N=stall_net, B=r_free) if r_free_inverted else \
-        cell('stall_free', 'sg13g2_or2_1', A=stall_net, B=r_free)
-else:
-    fixed = cell('stall_free', 'sg13g2_and2_1', A=stall_net, B=r_free) if r_free_inverted else \
-        cell('stall_free', 'sg13g2_nor2b_1', A=r_free, B_N=stall_net)
-for instance, pin in loads:
-    move_load(instance, pin, fixed)
-note('stall term: %s, %d loads' % (stall_net, len(loads)))
+# The AND of all valid bits takes the valid bits after the free as well, which makes it the new stall term: all
+# valid and none freeing. Where synthesis formed it more than once, each copy is patched alike.
+if not stall_nets:
+    fail('no AND of all valid bits for the stall')
+for stall_net, stall_level in stall_nets:
+    loads = [(i, p) for i, p in layout.loads[stall_net] if i not in pure_cells]
+    if stall_level == 0:
+        # NAND of the valid bits: not full unless all valid and nothing frees
+        fixed = cell('stall_free', 'sg13g2_nand2b_1', A_N=stall_net, B=r_free) if r_free_inverted else \
+            cell('stall_free', 'sg13g2_or2_1', A=stall_net, B=r_free)
+    else:
+        fixed = cell('stall_free', 'sg13g2_and2_1', A=stall_net, B=r_free) if r_free_inverted else \
+            cell('stall_free', 'sg13g2_nor2b_1', A=r_free, B_N=stall_net)
+    for instance, pin in loads:
+        move_load(instance, pin, fixed)
+    note('stall term: %s, %d loads' % (stall_net, len(loads)))
 
 # GRADE: REGISTERED LOWEST FREE ENTRY
 # Its flops keep their value; every load takes the freeing entry instead while all entries are valid.
 if args.grade:
     for bit in range(5):
         q = register_net('u_tracker.ralloc_entry[%d]' % bit)
-        net, inverted = r_entry[bit]
+        net, polarity = r_entry[bit]
         chosen = cell('index_mux', 'sg13g2_mux2_1', A0=q, A1=literal[bit, 1], S=all_valid)
         for instance, pin in list(layout.loads[q]):
             move_load(instance, pin, chosen)
 
 # GRADE: MATCH BITS ON AN APPLY
+# The match bits load on head_change | (apply & head_valid), where they loaded on head_change | apply. With no head
+# in the request buffer, head_change is the acceptance of a request alone (nothing can turn, pop or revert), so the
+# old enable ANDed with (head_valid | accept) is the new one. The acceptance is the request port's own net.
 if args.grade:
-    head_change, head_change_inverted = find_net('u_region_table.head_change')
+    accept, accept_inverted = find_net('u_req_port.accept')
     head_valid = register_net('u_req_port.valid0')
+    note('request acceptance: %s%s' % ('~' if accept_inverted else '', accept))
     gates = set()
     for bit in range(16):
         entry = layout.registers['u_region_table.match[%d]' % bit]
-        clock = entry['clock']
-        driver = layout.driver.get(clock)
+        driver = layout.driver.get(entry['clock'])
+        while driver is not None and layout.instances[driver[0]][0].startswith(('sg13g2_buf', 'sg13g2_inv')):
+            driver = layout.driver.get(layout.instances[driver[0]][1]['A'])
         if driver is None or 'GATE' not in layout.instances[driver[0]][1]:
-            fail('match bit %d has no clock gate of its own' % bit)
+            fail('match bit %d has no clock gate' % bit)
         gates.add(driver[0])
+    for gate in sorted(gates):
+        clocked = [name for name, entry in layout.registers.items()
+                   if netsim_gate(layout, entry) == gate]
+        others = [name for name in clocked if not name.startswith('u_region_table.match[')]
+        if others:
+            fail('the clock gate %s of the match bits also clocks %s' % (gate, others[:3]))
     note('match bits: clock gates %s' % sorted(gates))
-    # (head_change | apply) & (head_change | head_valid) is head_change | (apply & head_valid)
-    if head_change_inverted:
-        keep = cell('match_head', 'sg13g2_nand2b_1', A_N=head_valid, B=head_change)
+    if accept_inverted:
+        keep = cell('match_head', 'sg13g2_nand2b_1', A_N=head_valid, B=accept)
     else:
-        keep = cell('match_head', 'sg13g2_or2_1', A=head_valid, B=head_change)
+        keep = cell('match_head', 'sg13g2_or2_1', A=head_valid, B=accept)
     for gate in sorted(gates):
         old = layout.instances[gate][1]['GATE']
         enable = cell('match_enable', 'sg13g2_and2_1', A=old, B=keep)
         move_load(gate, 'GATE', enable)
+
 
 # SINGLE-BIT LOADS
 # A valid bit that reaches a load alone can serve the allocation (entry 0's lowest-free test, or a gate that joins
@@ -776,7 +820,7 @@ if args.fast_allocation:
         if not base_bad:
             break
         old = layout.instances[instance][1][pin]
-        if try_load(instance, pin, old, nearer):
+        if not args.other_after_free and try_load(instance, pin, old, nearer):
             del moved_loads[instance, pin]
             returned += 1
         elif try_load(instance, pin, net, nearer):

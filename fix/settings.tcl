@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source [expr {[info exists ::env(FIX_SETTINGS)] ? $::env(FIX_SETTINGS) : "flow/settings.tcl"}]
 
 # START
 # The change is made on the release 1.1 routed database of its configuration.
@@ -48,8 +48,12 @@ proc patch_load {inst_name pin old new} {
     if {$net eq "NULL" || [$net getName] ne [[$block findNet $old] getName]} {
         error "patch: $inst_name/$pin is not on $old"
     }
+    # A cell that the start's flow kept from repair keeps that mark; only its input moves.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect [patch_net $new]
+    $inst setDoNotTouch $kept
     lappend ::patch_nets $net [$iterm getNet]
     lappend ::patch_loads $inst
 }
