@@ -118,6 +118,28 @@ that path; it was not tried. The stall term gained only an OR with the free, and
 The ECO revision was made again from the changed base by the scripted pin move: 15 instances moved, 81 pins, no
 clock tree change, as in release 1.1.
 
+Sign-off of fx6
+---------------
+
+The whole sign-off ran on the changed base (``signoff/lsu.toml``) and on the ECO revision made from it
+(``signoff/lsu_eco.toml``), the two side by side. Every check passed but one, with the kit's extra DRC rules run:
+
+- equivalence of the final netlist with the synthesis of the 1.2 RTL, and with the 1.2 RTL itself (``rtl``; 355 of
+  31,203 compare points rest on 20,000 random cycles, SRAM data inputs, as in release 1.1);
+- gate-level simulation of all twelve runs on both netlists, ``workload,full_reads`` among them;
+- the frozen check of the base against its release 1.1 layout: 0 changes of ports, clock tree, pins and outline;
+  1,095 cells added, none removed, resized or moved, 2,066 nets routed again. The ECO revision's frozen check
+  against the changed base passed its six items;
+- setup +0.164 ns at the slow corner and hold +0.087 ns at the fast corner on the base (+0.164 and +0.087 ns on the
+  ECO revision), 66.1 mW, clock skew 0.187 ns;
+- the goal ``bench_full_read_rate_pct`` at 100 (at least 99).
+
+The one failure was ``record``: runs/signoff.csv held release 1.1's figures (setup +0.333 ns, wire length
+5,916,500 um on the ECO revision) and no figure for the new goal. A run with ``--record`` on every check but DRC,
+LVS, RTL equivalence and gate-level simulation then wrote the 1.2 figures. The verdict of these runs was SIGNOFF FAIL
+on ``record`` alone; no run with the new record has been made, so neither revision is signed off yet.
+
+
 In fx1 the worst classes after repair were the paths from ``u_rob.res_claims_port``, whose output gained the
 patch's load, and the freed-ID loop with the ID registers loaded by the new lookups; both got buffers of their own
 beside each register. In fx2 and fx3 the free reached loads early in the deep chains of the ID choice and the read
@@ -126,7 +148,6 @@ lists, which have little slack, and repair rebuilt a seventh of the design.
 Not done
 --------
 
-- Sign-off of the changed base and ECO revision was started on these layouts; its verdict is in the run table.
 - The grade's patch (the same method, with the registered lowest free entry and the V4 enable) reached 370 cells
   but ten rounds of the register-level check still found differences in ``axi_arid`` (``u_axi_port.ar_out``); it was
   stopped there, and the grade stays at its release 1.1 layout for now.

@@ -210,6 +210,16 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,060,881 / 2,285,674 um2 (base and grade)
      - *Release run of 1.1*
+   * - 1.2 functional ECO of the base on its 1.1 layout, and the ECO revision's pin move from it (fx6)
+     - 52,655 cells (synthesis of the 1.2 RTL); 1,095 instances added to the layout
+     - whole sign-off, both revisions
+     - +0.164 / +0.164 ns (sign-off)
+     - 0
+     - +0.087 / +0.087 ns
+     - 0
+     - 0
+     - 1,267,910 um2 of cells
+     - *Functional ECO of release 1.2*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
