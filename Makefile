@@ -211,13 +211,14 @@ signoff:
 	exit $$status
 
 # CI
-# The testbench with its coverage and mutants, the four-state reset check, the flow through scan stitching with its
+# The testbench with its coverage and mutants, the four-state reset check of the released and the 1.2 RTL, the flow through scan stitching with its
 # stage checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched
 # netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed
 # placement; then the 150 MHz grade's placement with its early checks and floorplan targets.
 ci: fix_sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset_x
+	$(MAKE) fix_reset_x
 	$(MAKE) scan_stitch
 	$(MAKE) scan_shift
 	$(MAKE) check_cases

@@ -88,3 +88,11 @@ fix_changes: $(FIX_BUILD)/changed_instances.txt
 	tclsh eco/check_changes.tcl $(FIX_BUILD)/changed_instances.txt
 
 fix: $(FIX_BUILD)/lsu.gds fix_changes fix_check
+
+# FOUR-STATE RESET
+# The reset check of the base, run on the 1.2 RTL and on its synthesis.
+.PHONY: fix_reset_x
+fix_reset_x: fix_sources
+	$(MAKE) BUILD=$(FIX_BUILD) RTL_LIST=$(FIX_BUILD)/rtl/lsu.f $(FIX_BUILD)/synth.v
+	scripts/reset_x.sh rtl $(FIX_BUILD)/rtl/lsu.f $(CHECKS)/reset_x_rtl_fix
+	scripts/reset_x.sh netlist $(FIX_BUILD)/synth.v $(CHECKS)/reset_x_netlist_fix
