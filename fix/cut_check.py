@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Combinational equivalence of two netlists with the same registers, cut at their registers.
 
-usage: cut_check.py --golden A.v --candidate B.v --lib LIB... --work DIR [--state STATE.json]
+usage: cut_check.py --golden A.v --candidate B.v --lib LIB... --work DIR [--state STATE.json] [--scan]
 
 Each register's next state, every output but the scan outputs, and every macro input must be equal as functions of
 the registers, inputs and macro outputs, with scan_en held at 0. ABC's cec decides it. On a difference the assignment
 is written as a state for logic_patch.py --state.
+
+With --scan, scan_en is held at 1 and only the registers' next states and the scan outputs are compared: the shift
+path of every scan chain. The golden netlist is then the start layout, since the change must leave the chains as they were.
 """
 import argparse
 import json
@@ -22,6 +25,7 @@ parser.add_argument('--candidate', required=True)
 parser.add_argument('--lib', action='append', required=True)
 parser.add_argument('--work', required=True)
 parser.add_argument('--state')
+parser.add_argument('--scan', action='store_true')
 args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
 
@@ -40,6 +44,12 @@ macro_outputs = sorted(golden.macro_outputs)
 macro_inputs = sorted(golden.macro_inputs)
 outputs = sorted(name for name in golden.outputs if not name.startswith('scan_out'))
 held = {'scan_en': 0}
+if args.scan:
+    if 'scan_en' not in golden.inputs:
+        sys.exit('cut_check: --scan and no scan_en input')
+    outputs = sorted(name for name in golden.outputs if name.startswith('scan_out'))
+    macro_inputs = []
+    held = {'scan_en': 1}
 for netlist, name in ((golden, 'golden'), (candidate, 'candidate')):
     netsim.write_blif(netlist, os.path.join(args.work, name + '.blif'), registers, inputs, macro_outputs, macro_inputs,
                       outputs, held)
@@ -48,8 +58,8 @@ result = subprocess.run(['yosys-abc', '-c', command], capture_output=True, text=
 text = result.stdout + result.stderr
 open(os.path.join(args.work, 'cec.log'), 'w').write(text)
 if 'Networks are equivalent' in text:
-    print('cut_check: equivalent, %d next states, %d outputs, %d macro inputs' % (len(registers), len(outputs),
-                                                                               len(macro_inputs)))
+    print('cut_check: equivalent%s, %d next states, %d outputs, %d macro inputs'
+          % (' in scan shift' if args.scan else '', len(registers), len(outputs), len(macro_inputs)))
     sys.exit(0)
 if 'NOT EQUIVALENT' not in text.upper():
     sys.exit('cut_check: no verdict from cec, see %s' % os.path.join(args.work, 'cec.log'))

@@ -33,6 +33,13 @@ parser.add_argument('--single-as-needed', action='store_true',
                     help='a single valid bit load takes the view after the free only where the vectors ask for it')
 parser.add_argument('--other-after-free', action='store_true',
                     help='loads of other logic take the view after the free rather than their old net')
+parser.add_argument('--old-unless-needed', action='store_true',
+                    help='a load of the allocation view goes back to its old net unless that makes more points differ')
+parser.add_argument('--sweep-heads', action='store_true',
+                    help='each state of --state takes 128 vectors, in which the R beat\'s ID heads every entry in turn')
+parser.add_argument('--layout-entry', action='store_true',
+                    help='the freeing entry and its decode come from the layout\'s own nets of the released RTL\'s '
+                         'r_entry and r_sel, found by --reference, in place of new lookups of the head pointers')
 parser.add_argument('--fast-allocation', action='store_true',
                     help='nets of the valid bits first take the allocation view, without the free, where it serves')
 parser.add_argument('--patch', required=True)
@@ -136,9 +143,11 @@ for key in layout.macro_outputs:
     free['macro ' + key] = generator.getrandbits(WIDTH)
 
 # Each state in which an earlier patch parted from the changed RTL, as the equivalence checker's trace showed it,
-# takes a block of 64 vectors.
+# takes a block of 64 vectors (128 with --sweep-heads).
 # The first vector of a block holds the state as it was. The others keep the state but draw the read lists, their
 # pointers and the busy counts afresh, so that the freeing entry, its ID's list and the ID choice vary around it.
+# With --sweep-heads the R beat's IDs are kept too, and each vector renames two entries, so that the beat frees every
+# entry in turn; the first half of such a block draws nothing afresh.
 VARIED = re.compile(r'^u_tracker\.(rhead_ptr|rtail_ptr|rnext_valid|rcount|wcount|g_read\[\d+\]\.(next_r|id_r))\[|'
                     r'^u_axi_port\.r_(port|skid)\[(67|68|69|70)\]$')
 def read_states(paths):
@@ -160,17 +169,76 @@ def read_states(paths):
     return states
 
 
+BLOCK = 128 if args.sweep_heads else 64
+state_count = 0
 for block, state in enumerate(read_states(args.state)):
-    bits = ((1 << 64) - 1) << (64 * block % WIDTH)
-    first = 1 << (64 * block % WIDTH)
+    state_count += 1
+    bits = ((1 << BLOCK) - 1) << (BLOCK * block % WIDTH)
+    first = 1 << (BLOCK * block % WIDTH)
+    # With --sweep-heads the first half of the block keeps the read lists, pointers and counts of the state as well.
+    kept = ((1 << 64) - 1) << (BLOCK * block % WIDTH) if args.sweep_heads else first
     for group, prefix in (('registers', 'register '), ('inputs', 'input '), ('macros', 'macro ')):
         for name, level in state[group].items():
             key = prefix + name
             if key not in free or key == 'input scan_en':
                 continue
-            held = first if VARIED.match(name) else bits
+            held = kept if VARIED.match(name) and not (args.sweep_heads and name.startswith('u_axi_port.r_')) \
+                else bits
             free[key] = (free[key] | held) if level else (free[key] & ~held)
-note('%d states of earlier checks taken as vectors' % block if args.state else '0 states of earlier checks taken as vectors')
+    if args.sweep_heads:
+        # The head pointer of the R beat's ID names each of the 32 entries in turn, so that the block frees and
+        # takes every entry in the state that the checker found.
+        registers = state['registers']
+        skid = registers.get('u_axi_port.r_skid_valid', 0)
+        owner = sum(registers.get('u_axi_port.r_%s[%d]' % ('skid' if skid else 'port', 67 + bit), 0) << bit
+                    for bit in range(4))
+        head = sum(registers.get('u_tracker.rhead_ptr[%d]' % (5 * owner + bit), 0) << bit for bit in range(5))
+        # Vector j swaps the names of entry j % 32 and the head entry: their fields trade places, and every pointer
+        # to either (head, tail and next pointers, the registered lowest free entry, the store buffer's read waits)
+        # names the other. The state is the same state with two entries renamed, so the beat frees entry j % 32.
+        entry_field = re.compile(r'^u_tracker\.(?:g_read\[(\d+)\]\.(.*)|(rnext_valid|ryoung|same_head|rvalid)\[(\d+)\])$')
+        pointers = []
+        for owner_id in range(16):
+            for array in ('rhead_ptr', 'rtail_ptr'):
+                pointers.append(['u_tracker.%s[%d]' % (array, 5 * owner_id + bit) for bit in range(5)])
+        for other in range(32):
+            pointers.append(['u_tracker.g_read[%d].next_r[%d]' % (other, bit) for bit in range(5)])
+        pointers.append(['u_tracker.ralloc_entry[%d]' % bit for bit in range(5)])
+        for tag in range(64):
+            pointers.append(['u_sb_tags.g_entry[%d].g_used.wait_entry_r[%d]' % (tag, bit) for bit in range(5)])
+        pointers = [names for names in pointers if all(name in registers for name in names)]
+        fields = {}
+        for name, level in registers.items():
+            match = entry_field.match(name)
+            if match:
+                index = int(match.group(1) if match.group(1) is not None else match.group(4))
+                pattern = ('g_read[%%d].%s' % match.group(2)) if match.group(1) is not None \
+                    else '%s[%%d]' % match.group(3)
+                fields.setdefault(pattern, {})[index] = level
+
+        def put(name, mask, level):
+            key = 'register ' + name
+            if key in free:
+                free[key] = (free[key] | mask) if level else (free[key] & ~mask)
+
+        for vector in range(1, BLOCK):
+            mask = first << vector
+            entry = vector % 32
+            if entry == head:
+                continue
+            swap = {head: entry, entry: head}
+            for pattern, levels in fields.items():
+                if head in levels and entry in levels:
+                    put('u_tracker.' + pattern % entry, mask, levels[head])
+                    put('u_tracker.' + pattern % head, mask, levels[entry])
+            for names in pointers:
+                value = sum(registers[name] << bit for bit, name in enumerate(names))
+                if value in swap:
+                    for bit, name in enumerate(names):
+                        put(name, mask, swap[value] >> bit & 1)
+            for bit in range(5):
+                put('u_tracker.rhead_ptr[%d]' % (5 * owner + bit), mask, entry >> bit & 1)
+note('%d states of earlier checks taken as vectors' % state_count)
 
 # States of a testbench run fill the top of the vector space, one a vector, from the last vector down. They hold the
 # full tracker with an entry freed and a read taken in the same cycle, which random states seldom reach.
@@ -285,7 +353,16 @@ def cell(kind, master, **pins):
     return out
 
 
+# A register's scan data and scan enable pins keep their nets: the change is one of the mission function, and the
+# scan chains must shift as they did.
+SCAN_PINS = ('SCD', 'SCE')
+scan_kept = set()
+
+
 def move_load(instance, pin, net):
+    if pin in SCAN_PINS:
+        scan_kept.add((instance, pin))
+        return
     old = layout.instances[instance][1][pin]
     moved_loads[instance, pin] = (old, net)
 
@@ -351,6 +428,11 @@ def looked_up(nets):
 
 r_entry = [(looked_up([register_net('u_tracker.rhead_ptr[%d]' % (5 * owner + bit)) for owner in range(16)]), False)
            for bit in range(5)]
+if args.layout_entry:
+    # The released RTL computes the R beat's entry and its one-hot decode for the frees and matches already; the
+    # layout's nets of them are timed for that use, and the patch reads them where new lookups would be longer.
+    r_entry = [find_net('u_tracker.r_entry[%d]' % bit) for bit in range(5)]
+    note('freeing entry: the layout\'s r_entry and r_sel nets')
 listed = looked_up([register_net('u_tracker.rlist[%d]' % owner) for owner in range(16)])
 claims = copy(register_net('u_rob.res_claims_port'))
 last = cell('r_last', 'sg13g2_mux2_1', A0=copy(register_net('u_axi_port.r_port[0]')),
@@ -401,8 +483,15 @@ def decoded(entry):
 def freeing(entry):
     """all_valid & (r_entry == entry): the entry that would free while all are valid, without the free itself"""
     if entry not in full_entry:
-        low, high = decoded(entry)
-        full_entry[entry] = cell('entry_full', 'sg13g2_and2_2', A=low, B=high)
+        if args.layout_entry:
+            selected, selected_inverted = find_net('u_tracker.r_sel[%d]' % entry)
+            if selected_inverted:
+                full_entry[entry] = cell('entry_full', 'sg13g2_nor2b_2', A=selected, B_N=all_valid)
+            else:
+                full_entry[entry] = cell('entry_full', 'sg13g2_and2_2', A=all_valid, B=selected)
+        else:
+            low, high = decoded(entry)
+            full_entry[entry] = cell('entry_full', 'sg13g2_and2_2', A=low, B=high)
     return full_entry[entry]
 
 
@@ -527,7 +616,8 @@ for net in sorted(pure, key=lambda n: (bin(pure[n]).count('1'), n)):
         else:
             quick = cell('alloc_and', 'sg13g2_nor2b_%d' % strength, A=term, B_N=net)
         for instance, pin in loads:
-            slow_view[instance, pin] = fixed
+            if pin not in SCAN_PINS:
+                slow_view[instance, pin] = fixed
         fixed = quick
     for instance, pin in loads:
         move_load(instance, pin, fixed)
@@ -810,17 +900,23 @@ def nearer(before, after):
     return weight(after) < weight(before) and all(key in before for key in after)
 
 
+def no_worse(before, after):
+    return weight(after) <= weight(before) and all(key in before for key in after)
+
+
 # LOADS OF OTHER LOGIC
 # A load on the allocation view that serves other logic, which the change leaves as it was, goes back to its old net;
-# one that serves both goes to the view after the free.
+# one that serves both goes to the view after the free. With --old-unless-needed every load is tried on its old net,
+# and stays on the view only where the vectors show that it needs it.
 if args.fast_allocation:
     switched = 0
     returned = 0
     for (instance, pin), net in sorted(slow_view.items()):
-        if not base_bad:
+        if not base_bad and not args.old_unless_needed:
             break
         old = layout.instances[instance][1][pin]
-        if not args.other_after_free and try_load(instance, pin, old, nearer):
+        if not args.other_after_free and try_load(instance, pin, old,
+                                                  no_worse if args.old_unless_needed else nearer):
             del moved_loads[instance, pin]
             returned += 1
         elif try_load(instance, pin, net, nearer):
@@ -892,6 +988,7 @@ while changed:
             changed = True
     if changed:
         used_nets = {new for _, new in moved_loads.values()}
+note('%d scan data and scan enable pins keep their nets' % len(scan_kept))
 note('%d cells added, %d loads moved' % (len(new_cells), len(moved_loads)))
 
 # PATCH
