@@ -24,6 +24,7 @@ report_scenes
 remove_fillers
 keep_clock_tree
 keep_start_cells
+open_patch_cone $repair_cone_depth
 set start_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match fix12_* [$inst getName]]} { dict set start_names [$inst getName] 1 }
@@ -32,11 +33,15 @@ global_route -start_incremental
 source $repair_hook
 repair_design
 repair_timing -setup -hold -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
-# Only the patch's cells and the buffers that repair added are legalized; every start cell stays where it was.
+# Only the patch's cells, the buffers that repair added and the start cells that it resized are legalized; every
+# other start cell stays where it was.
 set placed_anew {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $start_names [$inst getName]]} { lappend placed_anew $inst }
 }
+set resized [resized_cone_cells]
+puts "repair resized [llength $resized] start cells behind the patch"
+set placed_anew [concat $placed_anew $resized]
 legalize_only $placed_anew
 global_route -end_incremental
 release_start_cells

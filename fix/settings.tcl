@@ -8,6 +8,12 @@ set patch_file $build_dir/logic_patch.tcl
 # PLACEMENT OF NEW CELLS
 set fill_clearance 10.0               ;# um of fill cleared on each side of a new cell
 
+# REPAIR
+# Start cells of logic (no register, clock gate or clock tree cell) within this many levels behind a patch cell may be
+# resized or buffered by repair, and move only as far as legalizing a resized cell needs.
+set repair_cone_depth [expr {[info exists ::env(FIX_CONE_DEPTH)] ? $::env(FIX_CONE_DEPTH) : 16}]
+set repair_cone_repeaters [expr {[info exists ::env(FIX_CONE_REPEATERS)] ? $::env(FIX_CONE_REPEATERS) : 1}]
+
 # SESSION PROCS
 proc set_propagated_clocks {} {
     foreach mode {func shift} {
@@ -116,6 +122,51 @@ proc keep_start_cells {} {
     puts "kept from repair: $kept cells of the start layout"
 }
 
+# The logic behind the patch cells, up to the given depth, is opened to repair again: the patch lengthened those paths,
+# and a start buffer that drove a short path may be too weak for the longer one.
+proc open_patch_cone {depth} {
+    set ::cone_masters [dict create]
+    set opened 0
+    set front {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match fix12_* [$inst getName]]} { lappend front $inst }
+    }
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach load [$net getITerms] {
+                    set other [$load getInst]
+                    if {[string match fix12_* [$other getName]] || [dict exists $::cone_masters $other]} continue
+                    set master [$other getMaster]
+                    if {[$master isSequential] || [string match *lgcp* [$master getName]] || [$master isBlock]} continue
+                    if {![dict exists $::start_status $other]} continue
+                    dict set ::cone_masters $other [$master getName]
+                    lappend next $other
+                    if {$::repair_cone_repeaters && ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+                    $other setDoNotTouch 0
+                    $other setPlacementStatus PLACED
+                    incr opened
+                }
+            }
+        }
+        set front $next
+    }
+    puts "opened to repair: $opened of [dict size $::cone_masters] start cells of logic within $depth levels behind the patch"
+}
+
+# The opened start cells that repair resized, for legalizing.
+proc resized_cone_cells {} {
+    set resized {}
+    dict for {inst master} $::cone_masters {
+        if {[[$inst getMaster] getName] ne $master} { lappend resized $inst }
+    }
+    return $resized
+}
+
 proc release_start_cells {} {
     foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch 0 }
     dict for {inst status} $::start_status { $inst setPlacementStatus $status }
@@ -149,34 +200,67 @@ proc legalize_only {insts} {
     set clearance [ord::microns_to_dbu $::fill_clearance]
     set row_height [ord::microns_to_dbu $::row_height]
     set movable [dict create]
-    foreach inst $insts { dict set movable $inst 1 }
-    set windows {}
+    set starts {}
+    foreach inst $insts {
+        dict set movable $inst 1
+        lappend starts $inst [$inst getLocation]
+    }
+    # Each new cell clears the fill on each side of it. Where new cells start in a crowd (a group of multiplexers
+    # between the same registers), the cleared width grows by the width of every new cell that starts within the
+    # clearance, so that the crowd finds room in the rows beside it. Where the rows near a crowd hold no fill to
+    # clear, the windows grow twice, four and eight times, from the same start.
+    set reaches {}
     foreach inst $insts {
         set box [$inst getBBox]
-        lappend windows [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $row_height}] \
-            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $row_height}]]
-    }
-    set removed 0
-    set statuses {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $movable $inst]} continue
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            set box [$inst getBBox]
-            set near 0
-            foreach window $windows {
-                lassign $window x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1; break }
-            }
-            if {$near} {
-                odb::dbInst_destroy $inst
-                incr removed
-                continue
+        set crowd 0
+        foreach other $insts {
+            set near [$other getBBox]
+            if {abs([$near xMin] - [$box xMin]) <= $clearance && abs([$near yMin] - [$box yMin]) <= $row_height} {
+                incr crowd [expr {[$near xMax] - [$near xMin]}]
             }
         }
-        lappend statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+        lappend reaches [expr {$clearance + $crowd}]
     }
-    detailed_placement -max_displacement $::detail_max_displacement
-    foreach {inst status} $statuses { $inst setPlacementStatus $status }
-    puts "legalized [llength $insts] cells, $removed fill cells taken out beside them"
+    set removed 0
+    foreach scale {1 2 4 8} {
+        foreach {inst location} $starts {
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+        }
+        set windows {}
+        foreach inst $insts reach $reaches {
+            set box [$inst getBBox]
+            set reach [expr {$reach * $scale}]
+            set rows [expr {$row_height * $scale}]
+            lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows}]]
+        }
+        set statuses {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $movable $inst]} continue
+            if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+                set box [$inst getBBox]
+                set near 0
+                foreach window $windows {
+                    lassign $window x0 y0 x1 y1
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1; break }
+                }
+                if {$near} {
+                    odb::dbInst_destroy $inst
+                    incr removed
+                    continue
+                }
+            }
+            lappend statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+        set failed [catch {detailed_placement -max_displacement $::detail_max_displacement} message]
+        foreach {inst status} $statuses { $inst setPlacementStatus $status }
+        if {!$failed} {
+            puts "legalized [llength $insts] cells, $removed fill cells taken out beside them (windows x$scale)"
+            return
+        }
+        puts "legalize: windows x$scale left cells without room ($message)"
+    }
+    error "legalize: the new cells found no room"
 }
