@@ -6,7 +6,7 @@ GRADE_BUILD ?= build/lsu_150
 GRADE_CONFIG := signoff/lsu_150.toml
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f \
     SDC_FUNC=constraints/lsu_150_func.sdc SDC_SHIFT=constraints/lsu_150_shift.sdc CONFIG=$(GRADE_CONFIG) \
-    HANDOFF_BUILDS=$(GRADE_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl" \
+    HANDOFF_BUILDS=$(GRADE_SHIP_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl" \
     REPAIR_SCRIPTS="tools/repair.tcl tools/repair_150.tcl" \
     FLOORPLAN_CHECK=$(GRADE_BUILD)/flow/check_floorplan.tcl
 
@@ -27,22 +27,24 @@ GRADE_ENV = PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS)
 grade_handoff grade_equiv: grade_%: grade_sources
 	$(GRADE_MAKE) $(subst grade_,,$@)
 
+# Release 1.2 ships the grade's functional ECO (GRADE_SHIP_BUILD): its views and checks are made there, with the
+# grade's stage scripts and the scan record of the release 1.1 layout that it starts from.
 grade_views: grade_gds
 	status=0; \
 	$(GRADE_MAKE) handoff || status=1; \
-	if cmp -s $(GRADE_BUILD)/handoff/lsu_pins.csv doc/pins_base.csv; then echo "pins: the grade's pins are the base's"; \
-	    else echo "pins: FAIL, $(GRADE_BUILD)/handoff/lsu_pins.csv differs from doc/pins_base.csv"; status=1; fi; \
-	$(GRADE_ENV) scripts/check_handoff_sdc.sh $(GRADE_BUILD) || status=1; \
-	$(GRADE_ENV) scripts/check_views.sh $(GRADE_BUILD) || status=1; \
-	$(GRADE_ENV) scripts/check_abstract.sh $(GRADE_BUILD) build/abstract/lsu_150 || status=1; \
+	if cmp -s $(GRADE_SHIP_BUILD)/handoff/lsu_pins.csv doc/pins_base.csv; then echo "pins: the grade's pins are the base's"; \
+	    else echo "pins: FAIL, $(GRADE_SHIP_BUILD)/handoff/lsu_pins.csv differs from doc/pins_base.csv"; status=1; fi; \
+	$(GRADE_ENV) scripts/check_handoff_sdc.sh $(GRADE_SHIP_BUILD) || status=1; \
+	$(GRADE_ENV) scripts/check_views.sh $(GRADE_SHIP_BUILD) || status=1; \
+	$(GRADE_ENV) scripts/check_abstract.sh $(GRADE_SHIP_BUILD) build/abstract/lsu_150 || status=1; \
 	$(GRADE_MAKE) check || status=1; \
-	env FLOW_BUILD=$(GRADE_BUILD) $(PLACE_ROUTE) $(GRADE_BUILD)/flow/clock_report.tcl > $(GRADE_BUILD)/logs/clock_report.log 2>&1 \
-	    || status=1; sed -n '/^clock clk_core/,$$p' $(GRADE_BUILD)/logs/clock_report.log; \
-	env FLOW_BUILD=$(GRADE_BUILD) $(PLACE_ROUTE) $(GRADE_BUILD)/flow/insertion_delay.tcl > $(GRADE_BUILD)/logs/insertion_delay.log 2>&1 \
-	    || status=1; sed -n '/^clock  *corner/,$$p' $(GRADE_BUILD)/logs/insertion_delay.log; \
-	scripts/scan_shift.sh $(GRADE_BUILD)/final.v $(GRADE_BUILD)/logs/scan_stitch.log $(CHECKS)/scan_shift_150 || status=1; \
-	scripts/reset_x.sh rtl $(GRADE_BUILD)/rtl/lsu.f $(CHECKS)/reset_x_rtl_150 || status=1; \
-	scripts/reset_x.sh netlist $(GRADE_BUILD)/synth.v $(CHECKS)/reset_x_netlist_150 || status=1; \
+	env FLOW_BUILD=$(GRADE_SHIP_BUILD) $(PLACE_ROUTE) $(GRADE_BUILD)/flow/clock_report.tcl > $(GRADE_SHIP_BUILD)/logs/clock_report.log 2>&1 \
+	    || status=1; sed -n '/^clock clk_core/,$$p' $(GRADE_SHIP_BUILD)/logs/clock_report.log; \
+	env FLOW_BUILD=$(GRADE_SHIP_BUILD) $(PLACE_ROUTE) $(GRADE_BUILD)/flow/insertion_delay.tcl > $(GRADE_SHIP_BUILD)/logs/insertion_delay.log 2>&1 \
+	    || status=1; sed -n '/^clock  *corner/,$$p' $(GRADE_SHIP_BUILD)/logs/insertion_delay.log; \
+	scripts/scan_shift.sh $(GRADE_SHIP_BUILD)/final.v $(GRADE_BUILD)/logs/scan_stitch.log $(CHECKS)/scan_shift_150 || status=1; \
+	scripts/reset_x.sh rtl $(GRADE_SHIP_BUILD)/rtl/lsu.f $(CHECKS)/reset_x_rtl_150 || status=1; \
+	scripts/reset_x.sh netlist $(GRADE_SHIP_BUILD)/synth.v $(CHECKS)/reset_x_netlist_150 || status=1; \
 	exit $$status
 
 grade_signoff:
@@ -103,3 +105,16 @@ grade_image: grade_final
 	IMAGE_DEF=$(GRADE_BUILD)/final.def IMAGE_PNG=$(GRADE_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
 	    $(IMAGE) flow/image.tcl > $(GRADE_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(GRADE_BUILD)/logs/image_routed.log; exit 1; }
 	convert $(GRADE_BUILD)/reports/routed_full.png -resize 1000x -colors 64 doc/layout_grade_routed.png
+
+# RELEASE 1.1 TESTBENCH
+# The grade's testbench copy must equal the files of the release 1.1 commit; without that history the check fails.
+GRADE_BENCH_COMMIT := 1b3ff3c
+.PHONY: grade_bench_check
+grade_bench_check:
+	status=0; \
+	for pair in lsu_tb.sv:tb/lsu_tb.sv lsu_tb_tests.svh:tb/lsu_tb_tests.svh lsu_ref.sv:model/lsu_ref.sv; do \
+	    copy=grade/bench_1_1/$${pair%%:*}; source=$${pair#*:}; \
+	    if git show $(GRADE_BENCH_COMMIT):$$source > $(CHECKS)/bench_1_1.tmp 2>/dev/null && cmp -s $(CHECKS)/bench_1_1.tmp $$copy; \
+	    then echo "grade bench: $$copy equals $(GRADE_BENCH_COMMIT):$$source"; \
+	    else echo "grade bench: FAIL, $$copy differs from $(GRADE_BENCH_COMMIT):$$source or that commit is missing"; status=1; fi; \
+	done; rm -f $(CHECKS)/bench_1_1.tmp; exit $$status

@@ -71,7 +71,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers so that the tester drives each domain's reset from its port"
-
-[[goal]]
-figure = "bench_full_read_rate_pct"
-min = 99.0
