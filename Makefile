@@ -8,6 +8,11 @@ RTL := $(shell cat $(RTL_LIST))
 CONFIG := signoff/lsu.toml
 ECO_CONFIG := signoff/lsu_eco.toml
 export FLOW_BUILD := $(BUILD)
+# Release 1.2 ships the base as its functional ECO on the release 1.1 layout; its hand-off views and the checks of
+# the shipped layout read this folder. The 150 MHz grade ships its release 1.1 layout, RTL and testbench, since its
+# ECO did not close at 6.67 ns (run record *Functional ECO of release 1.2*).
+SHIP_BUILD := build/lsu_fix
+GRADE_SHIP_BUILD := build/lsu_150
 
 include tools/tools.mk
 -include model/model.mk
@@ -148,14 +153,15 @@ early: $(BUILD)/6_scan_stitch.odb
 check: $(BUILD)/7_place_detail.odb
 	$(PLACE_ROUTE) $(FLOORPLAN_CHECK)
 
-clock_check: $(BUILD)/final.odb
-	$(PLACE_ROUTE) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
-	    sed -n '/^clock clk_core/,$$p' $(BUILD)/logs/clock_report.log; exit $$status
+clock_check: $(SHIP_BUILD)/final.odb
+	env FLOW_BUILD=$(SHIP_BUILD) $(PLACE_ROUTE) scripts/clock_report.tcl > $(SHIP_BUILD)/logs/clock_report.log 2>&1; status=$$?; \
+	    sed -n '/^clock clk_core/,$$p' $(SHIP_BUILD)/logs/clock_report.log; exit $$status
 
 # Mean, least and greatest clock arrival at the registers of each clock and corner, for the integration notes.
-insertion_delay: $(BUILD)/final.odb
-	$(PLACE_ROUTE) scripts/insertion_delay.tcl > $(BUILD)/logs/insertion_delay.log 2>&1 || { tail -20 $(BUILD)/logs/insertion_delay.log; exit 1; }
-	@sed -n '/^clock  *corner/,$$p' $(BUILD)/logs/insertion_delay.log
+insertion_delay: $(SHIP_BUILD)/final.odb
+	env FLOW_BUILD=$(SHIP_BUILD) $(PLACE_ROUTE) scripts/insertion_delay.tcl > $(SHIP_BUILD)/logs/insertion_delay.log 2>&1 \
+	    || { tail -20 $(SHIP_BUILD)/logs/insertion_delay.log; exit 1; }
+	@sed -n '/^clock  *corner/,$$p' $(SHIP_BUILD)/logs/insertion_delay.log
 
 eco_insertion_delay: $(ECO_BUILD)/final.odb
 	env FLOW_BUILD=$(ECO_BUILD) $(PLACE_ROUTE) scripts/insertion_delay.tcl > $(ECO_BUILD)/logs/insertion_delay.log 2>&1 \
@@ -167,19 +173,25 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 # SIGN-OFF
-# The base flow to GDS, the ECO on its routed layout and the 150 MHz grade, the hand-off views of each and their
-# checks, then the project's own checks and sign-off of each configuration. Every step runs even when one before it
-# fails, and the target fails if any did. The base and ECO sign-off runs go side by side, a minute apart so that their
-# records are not written at once, and the grade's follows them; each keeps its log in its build folder. Beside them
-# run the grade's RTL proofs and the strict antenna deck, on the two 137 MHz GDS and then on its bad input, one at a
-# time. A sign-off run holds up to 10 GB and its DRC about 15 GB more in parallel decks, so three at once took the
-# machine past its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The release 1.1 layouts of the base and the grade, rebuilt from the committed sources and compared with the DEF
+# files that release 1.1 signed off; the base's functional ECO on its routed layout (release 1.2), with its
+# equivalence, scan and change checks; the ECO revision's pin move on the changed base; the grade's release 1.1
+# testbench copy against that release; the hand-off views of the three shipped layouts and their checks, and the
+# project's own checks. Every step runs even when one before it
+# fails, and the target fails if any did. Then sign-off: the base and ECO runs side by side, a minute apart so that
+# their records are not written at once, and the grade's after both, beside the grade's RTL proofs and the strict
+# antenna deck, which runs on the three shipped GDS and then on its bad input, one at a time. Each run keeps its log
+# in its build folder. A sign-off run holds up to 10 GB and its DRC about 15 GB more in parallel decks, so three at
+# once took the machine past its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv; --release runs the release bars.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
 	status=0; \
-	$(MAKE) eco || status=1; \
 	$(MAKE) grade_gds || status=1; \
+	$(MAKE) fix_start_defs || status=1; \
+	{ $(MAKE) fix_synth && $(MAKE) fix; } || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) grade_bench_check || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_sdc_check || status=1; \
 	$(MAKE) handoff_sdc_cases || status=1; \
@@ -190,24 +202,26 @@ signoff:
 	$(MAKE) check || status=1; \
 	$(MAKE) clock_check || status=1; \
 	$(MAKE) eco_clock_check || status=1; \
-	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=$(SHIP_BUILD)/final.v || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	$(MAKE) reset_x || status=1; \
+	$(MAKE) fix_reset_x || status=1; \
 	$(MAKE) grade_views || status=1; \
-	{ proofs=0; for target in grade_proof grade_restructure grade_restructure_cases grade_input_proof; do \
-	    $(MAKE) $$target || proofs=1; done; exit $$proofs; } > $(GRADE_BUILD)/logs/grade_proofs.log 2>&1 & proofs=$$!; \
-	{ strict=0; $(MAKE) antenna_strict ANTENNA_SERIAL=1 || strict=1; $(MAKE) antenna_cases || strict=1; exit $$strict; } \
-	    > $(BUILD)/logs/antenna.log 2>&1 & antenna=$$!; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & base=$$!; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SHIP_BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	{ proofs=0; for target in grade_proof grade_restructure grade_restructure_cases grade_input_proof; do \
+	    $(MAKE) $$target || proofs=1; done; exit $$proofs; } > $(GRADE_BUILD)/logs/grade_proofs.log 2>&1 & proofs=$$!; \
+	{ strict=0; $(MAKE) antenna_strict ANTENNA_SERIAL=1 || strict=1; $(MAKE) antenna_cases || strict=1; exit $$strict; } \
+	    > $(SHIP_BUILD)/logs/antenna.log 2>&1 & antenna=$$!; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_SHIP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$antenna || status=1; \
 	wait $$proofs || status=1; \
 	grep -hE "^(proof|restructure)" $(GRADE_BUILD)/logs/grade_proofs.log; \
-	grep -hE "^antenna" $(BUILD)/logs/antenna.log; \
-	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log \
-	    $(GRADE_BUILD)/logs/signoff.log; \
+	grep -hE "^antenna" $(SHIP_BUILD)/logs/antenna.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(SHIP_BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log \
+	    $(GRADE_SHIP_BUILD)/logs/signoff.log; \
 	exit $$status
 
 # CI

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Each revision's build folder gets the views for chip integration in its handoff folder.
-HANDOFF_BUILDS ?= $(BUILD) build/lsu_eco
+HANDOFF_BUILDS ?= $(SHIP_BUILD) build/lsu_eco
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SCRIPTS := $(FLOW_DIR)/settings.tcl flow/checks.tcl
 HANDOFF_SDC_func := $(SDC_FUNC)
@@ -9,6 +9,8 @@ HANDOFF_SDC_shift := $(SDC_SHIFT)
 HANDOFF_LIMITS_lsu := signoff/lsu.limits.toml
 HANDOFF_LIMITS_lsu_eco := signoff/lsu.limits.toml signoff/lsu_eco.limits.toml
 HANDOFF_LIMITS_lsu_150 := signoff/lsu_150.limits.toml
+HANDOFF_LIMITS_lsu_fix := signoff/lsu.limits.toml
+HANDOFF_LIMITS_lsu_150_fix := signoff/lsu_150.limits.toml
 
 .PHONY: handoff
 

@@ -26,19 +26,19 @@ check_cases: $(BUILD)/6_scan_stitch.odb
 # read at the fast corner, which the comparison must reject.
 .PHONY: view_check view_cases
 view_check: handoff
-	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_views.sh $(BUILD)
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_views.sh $(SHIP_BUILD)
 	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_views.sh $(ECO_BUILD)
 
 view_cases: handoff
-	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/view_swap.sh $(BUILD)
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/view_swap.sh $(SHIP_BUILD)
 
 # HAND-OFF CONSTRAINTS
 # Each revision's hand-off SDCs read in a fresh timing session with the hand-off netlist and parasitics, and bad
 # inputs: a sourced script, a missing reference register and a crossing that matches nothing.
 .PHONY: handoff_sdc_check handoff_sdc_cases
 handoff_sdc_check: handoff
-	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_handoff_sdc.sh $(BUILD)
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_handoff_sdc.sh $(SHIP_BUILD)
 	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) scripts/check_handoff_sdc.sh $(ECO_BUILD)
 
 handoff_sdc_cases: handoff
-	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/handoff_sdc_bad.sh $(BUILD)
+	PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS) tests/cases/handoff_sdc_bad.sh $(SHIP_BUILD)

@@ -24,7 +24,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[rebuilt]]
 committed = "doc/pins_base.csv"
-built = "build/lsu/handoff/lsu_pins.csv"
+built = "build/lsu_fix/handoff/lsu_pins.csv"
 
 [[rebuilt]]
 committed = "fix/changed_instances.txt"
