@@ -251,7 +251,9 @@ to the patches before them instead (the specification's section *150 MHz grade*)
        (two bits in the released design) until the first operation. No transfer is affected.
      - minor
      - Fixed in the 1.2 RTL of the grade: the match bits load on an apply only with a head present
-       (``head_change | (apply & head_valid)``). The grade's 1.1 layout still carries the released form.
+       (``head_change | (apply & head_valid)``). Open for the shipped grade: its functional ECO did not
+       close at 6.67 ns, and release 1.2 ships the grade's release 1.1 layout and RTL, which carry the
+       released form.
      - lockstep ``forward`` and ``regions`` (idle payload differences only); four-state reset
        check passes; the 1.2 review's region run (F9)
    * - V5
@@ -323,8 +325,10 @@ to the patches before them instead (the specification's section *150 MHz grade*)
        the entry being freed. The IDs freed that cycle are seen by issue, as *ID choice* states.
      - minor
      - Fixed in the 1.2 RTL: ``rd_full`` counts the freed entry and a read takes it at the same edge
-       (*Reads and the tracker*, *Issue stalls*). Open for the layouts until the 1.2 functional ECO
-       ships them; the 1.1 layouts carry the released form.
+       (*Reads and the tracker*, *Issue stalls*). Closed for the base and the ECO revision, whose 1.2
+       layouts carry the change by functional ECO. Open for the 150 MHz grade: its ECO was proven equal
+       to the grade's 1.2 RTL but did not close at 6.67 ns in three attempts (best worst setup
+       -0.958 ns within the change limit), so it ships its release 1.1 layout, RTL and testbench.
      - ``workload,full_reads`` (fails on the 1.1 RTL at 97.0 %, passes on the 1.2 RTL at 100.0 %)
 
 Review of the 1.2 functional ECO
@@ -424,7 +428,9 @@ check fail. The reader ran nothing on the whole unit, no timing and no layout.
        entry's 16:1 lookup.
      - minor
      - Check both path groups on the ECO layouts at 7.30 ns and 6.67 ns.
-     - the ECO's path classes (open: the ECO layouts are not built yet)
+     - the ECOs' path classes at the final stage: base freed-ID loop +0.382 -> +0.186 ns, issue loop
+       +0.358 -> +0.418 ns; the grade's freed-ID and tracker classes -0.86 to -2.19 ns in three
+       attempts, so the grade ships its 1.1 layout (run record *Functional ECO of release 1.2*)
    * - F6
      - Rate at a round trip of exactly 32 cycles, tracker alone.
      - none

@@ -368,8 +368,10 @@ block keeps one read a cycle on AR with 32 reads outstanding (``full_read_rate_p
 ``workload,full_reads``, against 97.0 % for release 1.1). A read whose entry frees and that takes the same ID as the
 freed read leaves AR in the same order as before; the R beats of an ID still return to the reads of that ID in
 issue order. Nothing else at the ports changes. The base and the ECO revision carry the change from release 1.2
-on; its layouts and views are being made and are not yet handed over (the run record *Functional ECO of release 1.2*
-gives their state).
+on, and their hand-off views are made from the changed layouts (the base's in ``build/lsu_fix/handoff``); outline,
+pins, port budgets and the clock tree are those of release 1.1. The 150 MHz grade does not carry it: it ships its
+release 1.1 layout and views, so with all 32 read entries valid a read there still waits one cycle after an entry
+frees, and 32 entries sustain one read a cycle up to a 31-cycle round trip.
 
 Clocks, resets and test
 -----------------------

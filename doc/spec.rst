@@ -588,8 +588,9 @@ Changes after the freeze:
      - the worst sign-off setup paths of the frozen layout ran from the R skid register through
        the ID match and the whole (96,88) encode into the ROB write codeword
    * - release 1.2: with all 32 read entries valid, a read takes the entry that frees in its issue
-       cycle (``rd_full`` counts the entry being freed), made by a functional ECO on the routed
-       layouts
+       cycle (``rd_full`` counts the entry being freed), made by a functional ECO on the base's
+       routed layout, from which the ECO revision's pins move again; the 150 MHz grade ships its
+       release 1.1 RTL (below)
      - review finding O1: a full read tracker stalled a read for one cycle when an entry freed, so
        32 entries sustained one read a cycle only up to a 31-cycle round trip, against the rule of
        *Model checking*
@@ -656,6 +657,13 @@ request-input patch equal to the patches before it in every state that the reque
        head, the next head loads them against the table that is then active.
      - Review finding V4: an apply before the first operation after reset loaded the bits from an
        entry never written, and ``axi_arid`` showed X while ``axi_arvalid`` was low.
+
+The two release 1.2 patches above form the grade's 1.2 RTL (``make fix_sources``), which passes the
+1.2 testbench. Release 1.2 does not ship it: the grade's functional ECO, proven equal to a synthesis
+of that RTL, did not close at 6.67 ns in three attempts, because the allocation must then read the
+entry that the R beat frees, whose lookup by the beat's ID lies on the freed-ID loop that had
+0.111 ns of slack in release 1.1 (run record *Functional ECO of release 1.2*). The grade ships its
+release 1.1 layout, RTL and testbench, and review findings O1 and V4 stay open for it.
 
 Mutants that survive the locked testbench on the grade's RTL are open. The testbench stays as
 released, and each gets the run that would catch it when the testbench is extended.
