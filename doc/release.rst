@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 makes a read take the entry that frees in its issue cycle when all 32 read entries are valid, so that
+32 entries sustain one read a cycle at a read round trip of 32 cycles (*Load-store unit specification*, *Reads and
+the tracker* and *Issue stalls*; review finding O1). The change was made by a functional ECO on the routed release
+1.1 layout of the base, and the ECO revision's pin move was run again from the changed base. The 150 MHz grade ships
+its release 1.1 layout, RTL and testbench: its ECO was proven equal to its 1.2 RTL but did not close at 6.67 ns.
+
+The release run is ``make signoff`` from a clean checkout of the release commit, followed by ``signoff run
+--release`` on ``signoff/lsu.toml``, ``signoff/lsu_eco.toml`` and ``signoff/lsu_150.toml`` (*Release run of 1.2*).
+
+Changes
+~~~~~~~
+
+- RTL: ``fix/rtl/lsu.patch`` on the released RTL, applied by make to a copy in ``build/lsu_fix/rtl``; ``design.json``
+  names it. ``rd_full`` counts the entry being freed, the entry's registers, list and busy count take the
+  allocation and the free at one edge, and a freeing entry that was its ID's only one, re-taken by that ID, starts a
+  new one-entry list (review finding E2).
+- Testbench: three new phases within the twelve runs: ``workload,full_reads`` (32 reads outstanding at an exact
+  32-cycle round trip, checked each cycle, ``FIGURE full_read_rate_pct``), ``regions,apply_cases`` (review finding
+  V13, with an oracle for the copy edge) and ``latency,id_choice`` (the grade's surviving ID-choice mutant and the
+  write busy count of ID 14). The goal ``bench_full_read_rate_pct`` >= 99 is in the base and ECO configurations.
+- Layout of the base: 350 patch cells found on the routed netlist from register names, proven equal to a synthesis
+  of the 1.2 RTL at every register by ABC's ``cec`` and in scan shift to the start layout; 1,060 of 73,132 instances
+  added, resized or moved, no register, clock gate, clock buffer, macro or pin changed (``fix/changed_instances.txt``).
+  The ECO revision: the same 15 instances moved and 81 pins as in release 1.1 (``eco/changed_instances.txt``).
+- ``make signoff`` rebuilds the release 1.1 layouts of the base and the grade, compares their DEF files with those
+  that release 1.1 signed off, makes the ECOs and the hand-off views of the shipped layouts, runs the strict antenna
+  deck on all three shipped GDS one at a time, and runs at most two sign-off runs at once.
+
+Known limits
+~~~~~~~~~~~~
+
+- The 150 MHz grade keeps O1 and V4 (*Design review*) and the ID-choice mutant that survives its release 1.1
+  testbench. Its best ECO attempt reached -0.958 ns worst setup within the change limit (run record *Functional ECO
+  of release 1.2*).
+- Review finding F11 (the base's ``rdec`` is X in four-state simulation when an idle ``axi_rid`` is X) and F8 (the
+  grade's proofs assume the match bits equal a lookup in every state) are open; neither changes two-state behaviour.
+- The base's freed-ID loop has 0.196 ns less slack at the final stage than in release 1.1 (+0.186 against +0.382 ns).
+
 Release 1.1
 -----------
 

@@ -220,6 +220,27 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 1,267,910 um2 of cells
      - *Functional ECO of release 1.2*
+   * - 1.2 functional ECO of the base with scan pins kept and start repeaters open to repair (fx9), and the ECO
+       revision from it
+     - 52,655 cells (synthesis of the 1.2 RTL); 1,060 instances added, resized or moved in the layout
+     - ``--record`` on every check but DRC, LVS, RTL equivalence and gate-level simulation, both revisions
+     - +0.260 / +0.261 ns (sign-off)
+     - 0
+     - +0.087 / +0.087 ns
+     - 0
+     - 0
+     - 1,265,180 um2 of cells
+     - *Functional ECO of release 1.2*
+   * - 1.2 functional ECO of the 150 MHz grade, three attempts (g1 to g3), not shipped
+     - 172 to 244 patch cells; 2,445 / 2,236 / 2,971 instances changed (limit 2,862)
+     - path classes at the final stage, own slow extraction
+     - -2.187 / -0.958 / -0.864 ns (own)
+     - not read; 1,368 / 1,979 / 1,962 endpoints below 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - *Functional ECO of release 1.2*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about

@@ -4,19 +4,19 @@ lsu,bench_fwd_load_cycles,5
 lsu,bench_read_beat_cycles,6
 lsu,bench_read_beat_rate_pct,100
 lsu,bench_store_rate_pct,100
-lsu,cell_area_um2,1.26791e+06
+lsu,cell_area_um2,1.26518e+06
 lsu,core_area_um2,3.27326e+06
 lsu,die_area_um2,3.37464e+06
 lsu,excepted_endpoints,316
 lsu,exceptions,20
-lsu,hold_slack_ns,0.086553
+lsu,hold_slack_ns,0.086638
 lsu,max_delays_ns,7.3
 lsu,period_ns,7.3
-lsu,power_mw,66.134
-lsu,setup_slack_ns,0.163782
+lsu,power_mw,66.0518
+lsu,setup_slack_ns,0.260198
 lsu,synth_cells,52655
 lsu,timed_endpoints,47806
-lsu,wire_length_um,6.04584e+06
+lsu,wire_length_um,6.03212e+06
 lsu_150,bench_fwd_load_cycles,5
 lsu_150,bench_read_beat_cycles,6
 lsu_150,bench_read_beat_rate_pct,100
@@ -39,16 +39,16 @@ lsu_eco,bench_fwd_load_cycles,5
 lsu_eco,bench_read_beat_cycles,6
 lsu_eco,bench_read_beat_rate_pct,100
 lsu_eco,bench_store_rate_pct,100
-lsu_eco,cell_area_um2,1.26791e+06
+lsu_eco,cell_area_um2,1.26518e+06
 lsu_eco,core_area_um2,3.27326e+06
 lsu_eco,die_area_um2,3.37464e+06
 lsu_eco,excepted_endpoints,316
 lsu_eco,exceptions,20
-lsu_eco,hold_slack_ns,0.086602
+lsu_eco,hold_slack_ns,0.086762
 lsu_eco,max_delays_ns,7.3
 lsu_eco,period_ns,7.3
-lsu_eco,power_mw,66.1371
-lsu_eco,setup_slack_ns,0.163801
+lsu_eco,power_mw,66.0525
+lsu_eco,setup_slack_ns,0.260624
 lsu_eco,synth_cells,52655
 lsu_eco,timed_endpoints,47806
-lsu_eco,wire_length_um,6.06242e+06
+lsu_eco,wire_length_um,6.04872e+06
