@@ -134,10 +134,11 @@ doc/layout_placed.png: $(BUILD)/7_place_detail.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_rudy.png IMAGE_WIDTH=1600 IMAGE_RUDY=1 \
 	    $(IMAGE) flow/image.tcl >> $(BUILD)/logs/image.log 2>&1
 	convert $(BUILD)/reports/place_full.png -resize 1000x -colors 64 $@
-doc/layout_routed.png: $(BUILD)/final.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
-	    $(IMAGE) flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
-	convert $(BUILD)/reports/routed_full.png -resize 1000x -colors 64 $@
+# The shipped base, since release 1.2 its functional ECO.
+doc/layout_routed.png: $(SHIP_BUILD)/final.odb flow/image.tcl
+	IMAGE_DEF=$(SHIP_BUILD)/final.def IMAGE_PNG=$(SHIP_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
+	    $(IMAGE) flow/image.tcl > $(SHIP_BUILD)/logs/image_routed.log 2>&1
+	convert $(SHIP_BUILD)/reports/routed_full.png -resize 1000x -colors 64 $@
 
 doc/layout_eco_routed.png: $(ECO_BUILD)/final.odb flow/image.tcl
 	IMAGE_DEF=$(ECO_BUILD)/final.def IMAGE_PNG=$(ECO_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
