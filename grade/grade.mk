@@ -111,6 +111,7 @@ grade_image: grade_final
 GRADE_BENCH_COMMIT := 1b3ff3c
 .PHONY: grade_bench_check
 grade_bench_check:
+	@mkdir -p $(CHECKS)
 	status=0; \
 	for pair in lsu_tb.sv:tb/lsu_tb.sv lsu_tb_tests.svh:tb/lsu_tb_tests.svh lsu_ref.sv:model/lsu_ref.sv; do \
 	    copy=grade/bench_1_1/$${pair%%:*}; source=$${pair#*:}; \
