@@ -223,22 +223,22 @@ driving cell, as the timing views are written.
      - range (ns)
    * - ``clk_core``
      - slow
-     - 1.922
-     - 1.842 to 2.025
-     - 1.859
-     - 1.778 to 1.962
+     - 1.938
+     - 1.852 to 2.036
+     - 1.874
+     - 1.789 to 1.972
    * - ``clk_core``
      - typical
-     - 1.258
-     - 1.207 to 1.322
-     - 1.221
-     - 1.170 to 1.285
+     - 1.268
+     - 1.213 to 1.328
+     - 1.230
+     - 1.176 to 1.291
    * - ``clk_core``
      - fast
-     - 0.873
-     - 0.841 to 0.911
-     - 0.851
-     - 0.819 to 0.889
+     - 0.880
+     - 0.847 to 0.915
+     - 0.858
+     - 0.825 to 0.894
    * - ``clk_fabric``
      - slow
      - 0.631
@@ -258,13 +258,13 @@ driving cell, as the timing views are written.
      - 0.210
      - 0.205 to 0.217
 
-The ECO layout has the same clock tree, cell for cell and wire for wire, but its new R and B wires run beside some
-clock wires, and the extraction counts their coupling. Its ``clk_core`` arrivals are therefore 1 to 3 ps later, with
-means of 1.925, 1.260 and 0.874 ns with ``sg13g2_buf_4`` and 1.862, 1.222 and 0.853 ns at an ideal edge, and ranges
-within 2 ps of the base's. Its ``clk_fabric`` figures are the base's.
+These are the figures of the release 1.2 base. Its clock tree is release 1.1's, cell for cell and wire for wire, but
+the functional ECO's new cells and wires beside the clock wires add coupling, and the ``clk_core`` means are 10 to 16
+ps later than release 1.1's (1.922, 1.258 and 0.873 ns). The ECO layout's ``clk_core`` arrivals are within 1 ps of
+the base's (means 1.938, 1.268 and 0.881 ns with ``sg13g2_buf_4``). Its ``clk_fabric`` figures are the base's.
 
-Sign-off's clocks check on the base layout reports mean arrivals of 1.921, 1.257 and 0.873 ns on ``clk_core`` and
-0.629, 0.391 and 0.252 ns on ``clk_fabric`` (slow, typical, fast). It puts every register on a port path within
+Sign-off's clocks check on the release 1.2 base reports mean arrivals of 1.937, 1.267 and 0.880 ns on ``clk_core``
+and 0.629, 0.391 and 0.252 ns on ``clk_fabric`` (slow, typical, fast). It puts every register on a port path within
 0.086 ns (``clk_core``) and 0.023 ns (``clk_fabric``) of the mean at the slow corner in functional mode.
 
 The top must balance its tree to the mean arrival as its own driver and slew at the clock port give it. The figures
@@ -392,9 +392,9 @@ Clocks, resets and test
 The constraints carry 0.22 ns of setup and 0.05 ns of hold uncertainty and 5 % early and late derates on cells and
 nets. The two clocks meet only in the configuration handshake and the reset status inside the block, so the top needs
 no timing relation between them. ``clk_core`` must keep its insertion delay within 3.0 ns and its skew within 0.6 ns
-over registers and SRAM clock pins at every corner. Our clock report on the base layout gives a latest arrival of
-2.126 ns with 0.183 ns of skew at the slow corner, 1.388 and 0.115 ns at typical, and 0.956 and 0.070 ns at fast. On
-the ECO layout it gives 2.128, 1.389 and 0.957 ns with the same skews.
+over registers and SRAM clock pins at every corner. Our clock report on the release 1.2 base layout gives an
+insertion delay of 2.137 ns with 0.184 ns of skew at the slow corner, 1.395 and 0.115 ns at typical, and 0.961 and
+0.069 ns at fast. On the ECO layout it gives 2.138, 1.395 and 0.961 ns with the same skews.
 
 .. list-table::
    :header-rows: 1

@@ -229,7 +229,7 @@ Area is the cell and macro area that the design reports, without fill.
      - +0.087 / +0.087 ns
      - 0
      - 0
-     - 1,265,180 um2 of cells
+     - 2,072,858 um2
      - *Functional ECO of release 1.2*
    * - 1.2 functional ECO of the 150 MHz grade, three attempts (g1 to g3), not shipped
      - 172 to 244 patch cells; 2,445 / 2,236 / 2,971 instances changed (limit 2,862)
@@ -241,6 +241,16 @@ Area is the cell and macro area that the design reports, without fill.
      - not read
      - not read
      - *Functional ECO of release 1.2*
+   * - release run of 1.2: base and ECO with the functional ECO, 150 MHz grade at release 1.1
+     - 52,655 / 52,655 / 68,848 cells
+     - whole sign-off and ``--release``
+     - +0.260 / +0.261 / +0.122 ns (sign-off)
+     - 0
+     - +0.087 / +0.087 / +0.094 ns
+     - 0
+     - 0
+     - 2,072,858 / 2,072,858 / 2,285,674 um2
+     - *Release run of 1.2*
 
 The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
