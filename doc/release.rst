@@ -10,8 +10,12 @@ the tracker* and *Issue stalls*; review finding O1). The change was made by a fu
 1.1 layout of the base, and the ECO revision's pin move was run again from the changed base. The 150 MHz grade ships
 its release 1.1 layout, RTL and testbench: its ECO was proven equal to its 1.2 RTL but did not close at 6.67 ns.
 
-The release run is ``make signoff`` from a clean checkout of the release commit, followed by ``signoff run
---release`` on ``signoff/lsu.toml``, ``signoff/lsu_eco.toml`` and ``signoff/lsu_150.toml`` (*Release run of 1.2*).
+The release run was ``make signoff`` from a clean checkout of commit 92acd5b, followed by ``signoff run --release`` on
+``signoff/lsu.toml``, ``signoff/lsu_eco.toml`` and ``signoff/lsu_150.toml`` (*Release run of 1.2*). ``make signoff`` ended with exit 0 after 3 h 21 min, every step passed and its sign-off runs, with the kit's extra DRC rules, gave SIGNOFF PASS on all three configurations; the strict antenna deck found no violation on the three shipped GDS. All
+three ``--release`` runs gave SIGNOFF PASS with signoff/pending empty and every figure equal to the record: the base
+and the ECO revision at +0.260 and +0.261 ns setup and +0.087 ns hold, the grade at +0.122 ns (6.67 ns) and +0.094 ns
+as in release 1.1. The rebuilt release 1.1 layouts of the base and the grade matched the DEF files that release 1.1
+signed off, byte for byte.
 
 Changes
 ~~~~~~~
