@@ -2,6 +2,7 @@
 THREADS ?= 8
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTHESIZE_150 = gatesyn tools/synth_150.tcl
+SYNTHESIZE_150_13 = gatesyn tools/synth_150_13.tcl
 PLACE_ROUTE = laypnr -exit
 REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck
