@@ -4,9 +4,11 @@
 # files of the 137 MHz revisions stay as released. Each target runs the base's rule of the same name there.
 GRADE_BUILD ?= build/lsu_150
 GRADE_CONFIG := signoff/lsu_150.toml
+GRADE_SYNTHESIZE ?= $(SYNTHESIZE_150)
+GRADE_SYNTH_EXTRA ?=
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f \
     SDC_FUNC=constraints/lsu_150_func.sdc SDC_SHIFT=constraints/lsu_150_shift.sdc CONFIG=$(GRADE_CONFIG) \
-    HANDOFF_BUILDS=$(GRADE_SHIP_BUILD) SYNTHESIZE="$(SYNTHESIZE_150)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl" \
+    HANDOFF_BUILDS=$(GRADE_SHIP_BUILD) SYNTHESIZE="$(GRADE_SYNTHESIZE)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl $(GRADE_SYNTH_EXTRA)" \
     REPAIR_SCRIPTS="tools/repair.tcl tools/repair_150.tcl" \
     FLOORPLAN_CHECK=$(GRADE_BUILD)/flow/check_floorplan.tcl
 
@@ -17,6 +19,21 @@ grade_sources:
 
 grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check: grade_%: grade_sources
 	$(GRADE_MAKE) $*
+
+# RELEASE 1.3 IMPLEMENTATION
+# The grade's 1.2 RTL laid out again from synthesis, in a build folder of its own, with the settings of release 1.3
+# after the grade's. Each target runs the grade's rule of the same name there.
+GRADE13_BUILD ?= build/lsu_150_13
+GRADE13_RECOVERY ?=
+GRADE13_PATCHES := $(sort $(wildcard grade/rtl/*.patch)) fix/rtl/lsu_150.patch $(GRADE13_RECOVERY)
+GRADE13_SETTINGS := grade/settings_1_3.tcl
+GRADE13_SYNTHESIZE ?= $(SYNTHESIZE_150)
+GRADE13_SYNTH_EXTRA ?=
+.PHONY: grade13_synth grade13_place grade13_clock_tree grade13_repair_tree grade13_route_global grade13_route grade13_final grade13_gds
+
+grade13_synth grade13_place grade13_clock_tree grade13_repair_tree grade13_route_global grade13_route grade13_final grade13_gds: grade13_%:
+	GRADE_PATCHES="$(GRADE13_PATCHES)" GRADE_SETTINGS="$(GRADE13_SETTINGS)" $(MAKE) GRADE_BUILD=$(GRADE13_BUILD) \
+	    GRADE_SYNTHESIZE="$(GRADE13_SYNTHESIZE)" GRADE_SYNTH_EXTRA="$(GRADE13_SYNTH_EXTRA)" grade_$*
 
 # HAND-OFF AND CHECKS
 # The base's hand-off views, their checks and the own checks, run on the grade's build and RTL. Every step runs even

@@ -29,6 +29,7 @@ set classes {
     {forwarding copy read}  {u_sb_data\.u_fwd_\w+\.u_macro/}  {.}
     {ROB read}              {u_rob\.u_\w+\.u_macro/}          {.}
     {SRAM write}            {.}                               {\.u_macro/}
+    {freed-entry allocation} {^u_axi_port\.r_}               {^u_tracker\.g_read\[}
     {freed-ID loop}         {^u_axi_port\.[rb]_}              {.}
     {issue loop}            {^u_req_port\.}                   {.}
     {request inputs}        {^req_}                           {.}

@@ -135,4 +135,45 @@ foreach {pattern delay} $late_clock_registers {
             [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]]
     }
 }
+
+# EARLY CLOCKS
+# Registers that start a single-cycle loop and sit low on the tree move up it, their clock gate if it drives only
+# them, one buffer at a time, until they arrive no later than the registers' mean. A full net above ends the climb.
+if {[info exists early_clock_registers]} {
+    set mean [expr {$latest - $late_clock_mean_margin}]
+    foreach pattern $early_clock_registers {
+        set group [lmap inst [$block getInsts] {
+            expr {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+        }]
+        if {[llength $group] == 0} { error "early clocks: no register matches $pattern" }
+        set names [lmap inst $group { $inst getName }]
+        set sinks {}
+        foreach inst $group {
+            set sink [$inst findITerm CLK]
+            set gate [gate_above $sink]
+            if {$gate ne ""} {
+                set others [lmap leaf [leaves_below [[$gate findITerm GCLK] getNet]] { expr {$leaf in $names ? [continue] : $leaf} }]
+                if {[llength $others] == 0} { set sink [$gate findITerm CLK] }
+            }
+            dict lappend sinks $sink [get_pins [$inst getName]/CLK]
+        }
+        dict for {sink pins} $sinks {
+            set moves 0
+            while {[set arrival [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]] > $mean} {
+                set net [$sink getNet]
+                set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+                if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+                set parent [[[$driver getInst] findITerm A] getNet]
+                if {[llength [$parent getITerms]] - 1 >= $cts_cluster_size} break
+                $sink disconnect
+                $sink connect $parent
+                incr moves
+                estimate_parasitics -placement
+            }
+            puts [format "early clock: %d registers of %s at %s/%s, %d levels up, %.4f ns against the mean %.4f ns" \
+                [llength $pins] $pattern [[$sink getInst] getName] [[$sink getMTerm] getName] $moves $arrival $mean]
+        }
+    }
+}
+
 global_connect
