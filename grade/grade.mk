@@ -111,6 +111,12 @@ grade_restructure_cases:
 grade_input_proof:
 	grade/proof/input_select/run.sh $(GRADE_BUILD)/proof_input_select
 
+# One read entry allocated at an edge, the lowest free one only while fewer than 32 are valid, on the grade's 1.2
+# tracker, with a broken copy whose lowest-free register also serves a full tracker, which must fail.
+.PHONY: grade_allocation_proof
+grade_allocation_proof:
+	grade/proof/allocation/run.sh $(GRADE_BUILD)/proof_allocation
+
 # The head-flag proof of the reviewed patches, and its broken flag update that must fail.
 grade_proof:
 	GRADE_PATCHES="$(GRADE_REVIEWED)" grade/proof/run.sh $(GRADE_BUILD)/proof
