@@ -9,8 +9,8 @@ CONFIG := signoff/lsu.toml
 ECO_CONFIG := signoff/lsu_eco.toml
 export FLOW_BUILD := $(BUILD)
 # Release 1.2 ships the base as its functional ECO on the release 1.1 layout; its hand-off views and the checks of
-# the shipped layout read this folder. The 150 MHz grade ships its release 1.1 layout, RTL and testbench, since its
-# ECO did not close at 6.67 ns (run record *Functional ECO of release 1.2*).
+# the shipped layout read this folder. The 150 MHz grade ships its own layout of its 1.2 RTL, made from synthesis
+# (release 1.3).
 SHIP_BUILD := build/lsu_fix
 GRADE_SHIP_BUILD := build/lsu_150
 
@@ -174,11 +174,11 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 # SIGN-OFF
-# The release 1.1 layouts of the base and the grade, rebuilt from the committed sources and compared with the DEF
-# files that release 1.1 signed off; the base's functional ECO on its routed layout (release 1.2), with its
-# equivalence, scan and change checks; the ECO revision's pin move on the changed base; the grade's release 1.1
-# testbench copy against that release; the hand-off views of the three shipped layouts and their checks, and the
-# project's own checks. Every step runs even when one before it
+# The base's release 1.1 layout, rebuilt from the committed sources and compared with the DEF that release 1.1 signed
+# off; the base's functional ECO on its routed layout (release 1.2), with its equivalence, scan and change checks;
+# the ECO revision's pin move on the changed base, and both shipped DEF files compared with the release run of 1.2;
+# the grade's layout from its synthesis (release 1.3); the hand-off views of the three shipped layouts and their
+# checks, and the project's own checks. Every step runs even when one before it
 # fails, and the target fails if any did. Then sign-off: the base and ECO runs side by side, a minute apart so that
 # their records are not written at once, and the grade's after both, beside the grade's RTL proofs and the strict
 # antenna deck, which runs on the three shipped GDS and then on its bad input, one at a time. Each run keeps its log
@@ -192,7 +192,7 @@ signoff:
 	$(MAKE) fix_start_defs || status=1; \
 	{ $(MAKE) fix_synth && $(MAKE) fix; } || status=1; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) grade_bench_check || status=1; \
+	$(MAKE) fix_shipped_defs || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_sdc_check || status=1; \
 	$(MAKE) handoff_sdc_cases || status=1; \
@@ -212,14 +212,15 @@ signoff:
 	sleep 60; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	{ proofs=0; for target in grade_proof grade_restructure grade_restructure_cases grade_input_proof; do \
+	{ proofs=0; for target in grade_proof grade_restructure grade_restructure_cases grade_input_proof \
+	    grade_allocation_proof grade_recovery_proofs; do \
 	    $(MAKE) $$target || proofs=1; done; exit $$proofs; } > $(GRADE_BUILD)/logs/grade_proofs.log 2>&1 & proofs=$$!; \
 	{ strict=0; $(MAKE) antenna_strict ANTENNA_SERIAL=1 || strict=1; $(MAKE) antenna_cases || strict=1; exit $$strict; } \
 	    > $(SHIP_BUILD)/logs/antenna.log 2>&1 & antenna=$$!; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_SHIP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$antenna || status=1; \
 	wait $$proofs || status=1; \
-	grep -hE "^(proof|restructure)" $(GRADE_BUILD)/logs/grade_proofs.log; \
+	grep -hE "^(proof|restructure|allocation proof|rob flags proof|shadow write proof)" $(GRADE_BUILD)/logs/grade_proofs.log; \
 	grep -hE "^antenna" $(SHIP_BUILD)/logs/antenna.log; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(SHIP_BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log \
 	    $(GRADE_SHIP_BUILD)/logs/signoff.log; \

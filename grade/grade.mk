@@ -1,11 +1,13 @@
 # SPEED GRADE
 # The 150 MHz grade of the base revision in its own build folder. Its stage scripts are copies of the flow's that
-# read the grade's settings, and its RTL is a copy of the released RTL with the grade's patches applied, so that the
-# files of the 137 MHz revisions stay as released. Each target runs the base's rule of the same name there.
+# read the grade's settings, and its RTL is a copy of the released RTL with the grade's patches, the grade's form of
+# the release 1.2 change and the recovery patches of release 1.3 applied, so that the files of the 137 MHz revisions
+# stay as released. Each target runs the base's rule of the same name there.
 GRADE_BUILD ?= build/lsu_150
 GRADE_CONFIG := signoff/lsu_150.toml
-GRADE_SYNTHESIZE ?= $(SYNTHESIZE_150)
-GRADE_SYNTH_EXTRA ?=
+GRADE_PATCHES ?= $(sort $(wildcard grade/rtl/*.patch)) fix/rtl/lsu_150.patch $(sort $(wildcard grade/recovery/*.patch))
+GRADE_SYNTHESIZE ?= $(SYNTHESIZE_150_13)
+GRADE_SYNTH_EXTRA ?= tools/synth_150_13.tcl
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=$(GRADE_BUILD)/rtl/lsu.f \
     SDC_FUNC=constraints/lsu_150_func.sdc SDC_SHIFT=constraints/lsu_150_shift.sdc CONFIG=$(GRADE_CONFIG) \
     HANDOFF_BUILDS=$(GRADE_SHIP_BUILD) SYNTHESIZE="$(GRADE_SYNTHESIZE)" SYNTH_SCRIPTS="tools/synth.tcl tools/synth_150.tcl $(GRADE_SYNTH_EXTRA)" \
@@ -15,25 +17,10 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_DIR=$(GRADE_BUILD)/flow RTL_LIST=
 .PHONY: grade_sources grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check
 
 grade_sources:
-	@grade/sources.sh $(GRADE_BUILD)
+	@GRADE_PATCHES="$(GRADE_PATCHES)" grade/sources.sh $(GRADE_BUILD)
 
 grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check: grade_%: grade_sources
 	$(GRADE_MAKE) $*
-
-# RELEASE 1.3 IMPLEMENTATION
-# The grade's 1.2 RTL laid out again from synthesis, in a build folder of its own, with the settings of release 1.3
-# after the grade's. Each target runs the grade's rule of the same name there.
-GRADE13_BUILD ?= build/lsu_150_13
-GRADE13_RECOVERY ?=
-GRADE13_PATCHES := $(sort $(wildcard grade/rtl/*.patch)) fix/rtl/lsu_150.patch $(GRADE13_RECOVERY)
-GRADE13_SETTINGS := grade/settings_1_3.tcl
-GRADE13_SYNTHESIZE ?= $(SYNTHESIZE_150)
-GRADE13_SYNTH_EXTRA ?=
-.PHONY: grade13_synth grade13_place grade13_clock_tree grade13_repair_tree grade13_route_global grade13_route grade13_final grade13_gds
-
-grade13_synth grade13_place grade13_clock_tree grade13_repair_tree grade13_route_global grade13_route grade13_final grade13_gds: grade13_%:
-	GRADE_PATCHES="$(GRADE13_PATCHES)" GRADE_SETTINGS="$(GRADE13_SETTINGS)" $(MAKE) GRADE_BUILD=$(GRADE13_BUILD) \
-	    GRADE_SYNTHESIZE="$(GRADE13_SYNTHESIZE)" GRADE_SYNTH_EXTRA="$(GRADE13_SYNTH_EXTRA)" grade_$*
 
 # HAND-OFF AND CHECKS
 # The base's hand-off views, their checks and the own checks, run on the grade's build and RTL. Every step runs even
@@ -44,8 +31,8 @@ GRADE_ENV = PLACE_ROUTE="$(PLACE_ROUTE)" FLOW_THREADS=$(THREADS)
 grade_handoff grade_equiv: grade_%: grade_sources
 	$(GRADE_MAKE) $(subst grade_,,$@)
 
-# Release 1.2 ships the grade's functional ECO (GRADE_SHIP_BUILD): its views and checks are made there, with the
-# grade's stage scripts and the scan record of the release 1.1 layout that it starts from.
+# The views and checks of the shipped grade (GRADE_SHIP_BUILD, the grade's own build), with its stage scripts and its
+# scan record.
 grade_views: grade_gds
 	status=0; \
 	$(GRADE_MAKE) handoff || status=1; \
@@ -111,6 +98,15 @@ grade_restructure_cases:
 grade_input_proof:
 	grade/proof/input_select/run.sh $(GRADE_BUILD)/proof_input_select
 
+# The recovery patches of release 1.3, each against the RTL before it, each with a broken copy that must fail.
+.PHONY: grade_recovery_proofs
+grade_recovery_proofs:
+	status=0; \
+	grade/recovery/proof_compare_once_late_below/run.sh $(GRADE_BUILD)/proof_compare_once || status=1; \
+	grade/recovery/proof_rob_flags/run.sh $(GRADE_BUILD)/proof_rob_flags || status=1; \
+	grade/recovery/proof_shadow_write/run.sh $(GRADE_BUILD)/proof_shadow_write || status=1; \
+	exit $$status
+
 # One read entry allocated at an edge, the lowest free one only while fewer than 32 are valid, on the grade's 1.2
 # tracker, with a broken copy whose lowest-free register also serves a full tracker, which must fail.
 .PHONY: grade_allocation_proof
@@ -128,17 +124,3 @@ grade_image: grade_final
 	IMAGE_DEF=$(GRADE_BUILD)/final.def IMAGE_PNG=$(GRADE_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
 	    $(IMAGE) flow/image.tcl > $(GRADE_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(GRADE_BUILD)/logs/image_routed.log; exit 1; }
 	convert $(GRADE_BUILD)/reports/routed_full.png -resize 1000x -colors 64 doc/layout_grade_routed.png
-
-# RELEASE 1.1 TESTBENCH
-# The grade's testbench copy must equal the files of the release 1.1 commit; without that history the check fails.
-GRADE_BENCH_COMMIT := 1b3ff3c
-.PHONY: grade_bench_check
-grade_bench_check:
-	@mkdir -p $(CHECKS)
-	status=0; \
-	for pair in lsu_tb.sv:tb/lsu_tb.sv lsu_tb_tests.svh:tb/lsu_tb_tests.svh lsu_ref.sv:model/lsu_ref.sv; do \
-	    copy=grade/bench_1_1/$${pair%%:*}; source=$${pair#*:}; \
-	    if git show $(GRADE_BENCH_COMMIT):$$source > $(CHECKS)/bench_1_1.tmp 2>/dev/null && cmp -s $(CHECKS)/bench_1_1.tmp $$copy; \
-	    then echo "grade bench: $$copy equals $(GRADE_BENCH_COMMIT):$$source"; \
-	    else echo "grade bench: FAIL, $$copy differs from $(GRADE_BENCH_COMMIT):$$source or that commit is missing"; status=1; fi; \
-	done; rm -f $(CHECKS)/bench_1_1.tmp; exit $$status

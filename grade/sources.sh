@@ -10,8 +10,7 @@ rm -rf "$fresh" && mkdir -p "$fresh/flow" "$fresh/rtl" || exit 1
 # STAGE SCRIPTS
 # A hook grade/flow/STAGE.before_SECTION.tcl goes into the copy of flow/STAGE.tcl ahead of its comment line
 # '# SECTION', which must appear there exactly once.
-# GRADE_SETTINGS, if set, names further settings that follow the grade's.
-cat flow/settings.tcl grade/settings.tcl $GRADE_SETTINGS > "$fresh/flow/settings.tcl" || exit 1
+cat flow/settings.tcl grade/settings.tcl > "$fresh/flow/settings.tcl" || exit 1
 # The clock reports and the floorplan check read the grade's settings too.
 for script in flow/*.tcl scripts/clock_report.tcl scripts/insertion_delay.tcl scripts/check_floorplan.tcl; do
     name=$(basename "$script")

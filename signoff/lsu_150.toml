@@ -6,6 +6,20 @@ synth = "build/lsu_150/synth.v"
 def = "build/lsu_150/final.def"
 gds = "build/lsu_150/lsu.gds"
 
+# Goals of release 1.3: the planned cell count of the grade, the base's release 1.2 power at 150 MHz (66.1 mW x
+# 150/137), and the full-tracker read rate of the 1.2 change.
+[[goal]]
+figure = "synth_cells"
+max = 60000
+
+[[goal]]
+figure = "power_mw"
+max = 72.3
+
+[[goal]]
+figure = "bench_full_read_rate_pct"
+min = 99.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lsu_150_func.sdc"]
