@@ -251,9 +251,10 @@ to the patches before them instead (the specification's section *150 MHz grade*)
        (two bits in the released design) until the first operation. No transfer is affected.
      - minor
      - Fixed in the 1.2 RTL of the grade: the match bits load on an apply only with a head present
-       (``head_change | (apply & head_valid)``). Open for the shipped grade: its functional ECO did not
-       close at 6.67 ns, and release 1.2 ships the grade's release 1.1 layout and RTL, which carry the
-       released form.
+       (``head_change | (apply & head_valid)``). Release 1.2 shipped the grade's release 1.1 layout and RTL,
+       which carry the released form, because its functional ECO did not close at 6.67 ns. From release 1.3
+       the grade is laid out from its 1.2 RTL (run record *Implementation of the 150 MHz grade, release 1.3*);
+       the finding closes for it with that layout's whole sign-off.
      - lockstep ``forward`` and ``regions`` (idle payload differences only); four-state reset
        check passes; the 1.2 review's region run (F9)
    * - V5
@@ -326,9 +327,11 @@ to the patches before them instead (the specification's section *150 MHz grade*)
      - minor
      - Fixed in the 1.2 RTL: ``rd_full`` counts the freed entry and a read takes it at the same edge
        (*Reads and the tracker*, *Issue stalls*). Closed for the base and the ECO revision, whose 1.2
-       layouts carry the change by functional ECO. Open for the 150 MHz grade: its ECO was proven equal
-       to the grade's 1.2 RTL but did not close at 6.67 ns in three attempts (best worst setup
-       -0.958 ns within the change limit), so it ships its release 1.1 layout, RTL and testbench.
+       layouts carry the change by functional ECO. For the 150 MHz grade the ECO was proven equal to the
+       grade's 1.2 RTL but did not close at 6.67 ns in three attempts, so release 1.2 shipped its release
+       1.1 layout; from release 1.3 the grade's own layout of its 1.2 RTL carries the change and passes
+       ``workload,full_reads`` at 100 % (run r7), and the finding closes for it with that layout's whole
+       sign-off.
      - ``workload,full_reads`` (fails on the 1.1 RTL at 97.0 %, passes on the 1.2 RTL at 100.0 %)
 
 Review of the 1.2 functional ECO
@@ -473,3 +476,167 @@ check fail. The reader ran nothing on the whole unit, no timing and no layout.
      - none
      - none
      - reading; base case of the induction proof
+
+Review of the grade's 1.3 implementation
+----------------------------------------
+
+The plan for the grade's release 1.3 was read against the requirements before the work. Each case below was worked
+through the plan's text, and each row names the test or run that covers it. Runs n1 to r7 are those of the run
+record *Implementation of the 150 MHz grade, release 1.3*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An early lookup of the beat's entry, corrected only when the beat enters, hands a beat that waited behind a
+       forwarded load the entry of a head that freed meanwhile, so it completes the wrong read.
+     - serious
+     - Every held beat is corrected whenever its ID's head frees, with an assertion at the take, if the lookup is
+       built.
+     - Not built: the freed entry's allocation met 6.67 ns without it (+0.367 ns in run n3, +0.392 ns in r6 on
+       the project's extraction at the final stage), so no early lookup exists to correct.
+   * - P2
+     - With all 32 entries valid and one freeing, a lowest-free register with no empty state still names entry 0,
+       and two entries take one read.
+     - moderate
+     - The lowest free entry serves only while fewer than 32 entries are valid, and at most one entry is allocated
+       at an edge.
+     - ``make grade_allocation_proof``: induction proof of one allocation per edge, the lowest free entry while
+       one is free and the freeing entry when all are valid; a copy whose lowest-free register also serves a full
+       tracker fails it, and fails a run from reset at the 33rd edge with entries 0 and 12 both taken
+   * - P3
+     - The next pointers' gate enables come out of the issue decision and stay as late as in release 1.1, so
+       gating them again fails against the gate's early clock.
+     - moderate
+     - Gate them only with an enable from flops that the pipeline model confirms, or leave them ungated.
+     - Left ungated, as in release 1.1 (synthesis keeps them off gates). Their clock now comes 0.30 ns later
+       than the balanced tree gives (run n2), which is what closed them.
+   * - P4
+     - Area mapping by unit puts the drain-copy read, the SRAM output registers and the region compares on slow
+       cells.
+     - moderate
+     - Choose logic for area by endpoint slack and keep those classes at the delay target.
+     - Synthesis here trades spare time for area path by path at any effort; the step taken was its high effort
+       on the whole design. The classes before and after each step are in the run record: the drain-copy read
+       stayed at +0.41 to +0.58 ns, the request inputs, loops and allocation above +0.2 ns.
+   * - P5
+     - Steps judged against a routed baseline at placement, and power recovery free to remove the SRAM inputs'
+       hold cells.
+     - moderate
+     - Judge each step at the stage where it acts against the closed layout's checkpoint; recover with hold at the
+       fast corner of both modes, skew and port-register checks, and keep the SRAM hold cells.
+     - Every step is compared with run n3 at the final stage by sign-off's slack, clock, power and layout checks.
+       The recovery keeps every repeater in front of an SRAM input fixed (1,102 to 1,313 cells), repairs hold
+       afterwards, and sign-off's clock check (skew, port registers) passed on r6.
+   * - P6
+     - Goals and a changed flow in the grade's configuration before the new layout closes leave the shipped
+       layout failing or no longer rebuilt.
+     - moderate
+     - Work in a build folder of its own and switch configuration, design file, bench, goals and ``make signoff``
+       in one commit once the layout closes.
+     - Runs n1 to r7 in their own folders (``make grade13_final`` until the switch); one commit switched the
+       grade to the new layout. ``make signoff`` at the release commit: not yet run.
+   * - P7
+     - A lookup loaded from the ``axi_rid`` pins puts logic in front of the R port registers.
+     - minor
+     - State it as an exception for the grade, within the AXI budget, and report it as its own class.
+     - Not built (see P1); the R port registers keep no logic in front of them.
+   * - P8
+     - The power goal scaled the base's 1.1 power though the grade carries the 1.2 change; wire length was taken
+       as a cause of its own.
+     - minor
+     - The goal is the base's release 1.2 power at 150 MHz, 72.3 mW; wire length follows the cells.
+     - Goals in the grade's configuration; sign-off power and wire length per run (6.97 m at 60,822 cells in r6,
+       7.63 m at 70,160 in n3).
+   * - P9
+     - Sign-off's worst setup and the project's class figures were mixed.
+     - minor
+     - Each figure names its analysis and stage.
+     - The run record gives sign-off figures and class figures in separate columns.
+
+The shadow-write patch of release 1.3 (``grade/recovery/08_shadow_write_register.patch``) adds registers, so it was
+reviewed by a reader who had no part in it and had only the requirements, the specification and the patch. The
+reader built the patched RTL, ran bounded and induction miters of the configuration registers and region table
+against the RTL before the patch, a proof that two configuration requests never come in consecutive core cycles, and
+a simulation of the whole unit sweeping the delay of an R beat that holds back an apply. The reader ran no synthesis,
+power, timing, scan insertion or project testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - case or point checked
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A shadow write reaches the core in cycle n while an apply waits; the apply's copy comes at edge n+1. Before
+       the patch the copy took the write, with the patch it took the old value, so the active table and the
+       region lookups differed until the next apply.
+     - serious
+     - The copy and the match bits' next table read the shadow with the write that lands at that edge merged in.
+     - The reviewer's state miter with the merged copy: PASS by induction. The shipped patch carries the merged
+       copy; ``grade/recovery/proof_shadow_write`` proves it against the RTL before it.
+   * - R2
+     - The patch adds state, so the grade's text that later patches change only logic between the same registers
+       no longer holds, and a combinational equivalence cannot prove it.
+     - moderate
+     - List it in the specification with its reason and prove it sequentially.
+     - Specification, section *150 MHz grade*; the sequential proof above.
+   * - R3
+     - A later configuration access in cycle n+1.
+     - none
+     - none
+     - Proof on the handshake that ``cfg_req`` is never high in two cycles in a row (a copy without
+       ``~core_start`` fails it); state miter with read-back at every request: PASS.
+   * - R4
+     - A copy at the write's own request edge.
+     - none
+     - none
+     - State miter: PASS.
+   * - R5
+     - Region lookup and match bits read only the active table and the match flops, which load from the same next
+       table as the copy.
+     - none
+     - see R1
+     - Reading; bounded run of the outputs.
+   * - R6
+     - Core reset while the registered write is pending.
+     - none
+     - none
+     - State miter with reset free in every step: PASS.
+   * - R7
+     - Fabric reset in mid-handshake.
+     - none
+     - none
+     - Reading; the request-spacing proof with both resets free.
+   * - R8
+     - AHB wait states, acknowledge and read data.
+     - none
+     - none
+     - Reading of the patch; miter outputs.
+   * - R9
+     - The 39 new flops join the core scan chains and move the chain figures slightly.
+     - minor
+     - Refresh the figures at the next synthesis.
+     - Scan stitching of the grade's layout and its scan-shift check at the release run.
+   * - R10
+     - Index, field and data registers of the pending write are clocked every cycle.
+     - minor
+     - Load them only on a configuration request.
+     - Done in the shipped patch; synthesis gates them.
+   * - R11
+     - The stated cause, that synthesis counts the handshake's held words as untimed, is not visible in the
+       constraints, whose exceptions end at the held registers' D pins.
+     - minor
+     - Give the synthesis figures.
+     - Synthesis of the grade's RTL: 978 bits kept off clock gates for a late or untimed enable, of them the
+       960 shadow bits. A scratch copy of the constraints without the held-word exceptions gave 0 such
+       bits, and the registered write 18.

@@ -284,7 +284,7 @@ The 150 MHz grade
 
 The grade ``lsu_150`` has the base's outline, pins (``doc/pins_150.csv`` equals ``doc/pins_base.csv``), abstract and
 port budgets in ns, with ``clk_core`` at 6.67 ns. Its hand-off folder is ``build/lsu_150/handoff`` with the base's set
-of files, and its SDCs name these reference registers.
+of files, and its SDCs name these reference registers on the release 1.3 layout (run r7).
 
 .. list-table::
    :header-rows: 1
@@ -293,16 +293,17 @@ of files, and its SDCs name these reference registers.
      - ``clk_core``
      - ``clk_fabric``
    * - slow
-     - ``u_rob.slot_last[204]$_DFF_P_/CLK``
-     - ``u_cfg_cdc.fabric_wdata[25]$_DFFE_PP_/CLK``
+     - ``u_region_table.shadow_limit[16]$_DFF_PP0_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[0]$_DFFE_PP_/CLK``
    * - typical
-     - ``u_rob.slot_last[231]$_DFF_P_/CLK``
-     - ``u_fabric_reset.u_sync.second$_DFF_PN0_/CLK``
+     - ``u_sb_tags.g_entry[15].g_used.block_r[14]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[5]$_DFFE_PP_/CLK``
    * - fast
-     - ``u_sb_tags.g_entry[7].g_used.single_r$_DFFE_PP_/CLK``
-     - ``u_ahb_slave.waiting$_DFF_PP0_/CLK``
+     - ``u_region_table.active_base[87]$_DFF_PP0_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[5]$_DFFE_PP_/CLK``
 
-Its clock arrivals, measured as for the base over 9,451 ``clk_core`` and 86 ``clk_fabric`` registers:
+Its clock arrivals from release 1.3, measured as for the base over 9,490 ``clk_core`` and 86 ``clk_fabric``
+registers on the layout of run r7 (``make grade_views``):
 
 .. list-table::
    :header-rows: 1
@@ -315,47 +316,51 @@ Its clock arrivals, measured as for the base over 9,451 ``clk_core`` and 86 ``cl
      - range (ns)
    * - ``clk_core``
      - slow
-     - 1.972
-     - 1.764 to 2.318
-     - 1.917
-     - 1.708 to 2.263
+     - 1.784
+     - 1.601 to 2.055
+     - 1.728
+     - 1.546 to 2.000
    * - ``clk_core``
      - typical
-     - 1.278
-     - 1.143 to 1.489
-     - 1.245
-     - 1.109 to 1.456
+     - 1.142
+     - 1.015 to 1.308
+     - 1.109
+     - 0.982 to 1.275
    * - ``clk_core``
      - fast
-     - 0.878
-     - 0.782 to 1.011
-     - 0.858
-     - 0.762 to 0.991
+     - 0.778
+     - 0.686 to 0.889
+     - 0.759
+     - 0.666 to 0.869
    * - ``clk_fabric``
      - slow
-     - 0.387
-     - 0.381 to 0.407
-     - 0.258
-     - 0.251 to 0.290
+     - 0.565
+     - 0.558 to 0.599
+     - 0.420
+     - 0.413 to 0.454
    * - ``clk_fabric``
      - typical
-     - 0.242
-     - 0.238 to 0.257
-     - 0.166
-     - 0.162 to 0.188
+     - 0.352
+     - 0.346 to 0.372
+     - 0.271
+     - 0.266 to 0.292
    * - ``clk_fabric``
      - fast
-     - 0.159
-     - 0.155 to 0.168
-     - 0.116
-     - 0.112 to 0.130
+     - 0.230
+     - 0.226 to 0.241
+     - 0.187
+     - 0.184 to 0.199
 
-The ``clk_core`` range is wider than the base's on purpose. The 72 head-match flags of the grade take their clock up
-to 0.25 ns after the mean at the slow corner, through short buffer chains, because they load from the request inputs
-and have time to spare after them. The skew over registers and SRAM clock pins is 0.555 ns at slow, within the
-0.6 ns limit. The top balances to the mean as for the base. The hand-off SDCs read clean with worst functional setup
-+0.100 ns at slow and hold +0.094 ns at fast, and the timing views agree with the flat layout within 8.2 ps at every
-corner in both modes.
+The ``clk_core`` range is wider than the base's on purpose. The 72 head-match flags and the 160 read entries' next
+pointers take their clock up to 0.25 ns after the mean at the slow corner, through short buffer chains, because they
+have time to spare after them, and the clock gates of the R port and skid registers sit one level higher than the
+tree gave them, so that those registers arrive no later than the mean. The skew over registers and SRAM clock pins
+is 0.453 ns at slow, within the 0.6 ns limit. Sign-off's clocks check on run r7 reports mean arrivals of 1.776,
+1.137 and 0.775 ns on ``clk_core`` and 0.563, 0.350 and 0.229 ns on ``clk_fabric`` (slow, typical, fast), and puts
+every one of the 752 ``clk_core`` and 80 ``clk_fabric`` registers on a port path in functional mode within 0.242 ns
+and 0.032 ns of the mean at the slow corner, against 0.5 ns and 0.6 ns allowed. The latest of them are the region
+match bits (``u_region_table.match[15]`` at 2.018 ns). The top balances to the mean as for the base. The hand-off SDCs read clean with worst functional setup +0.073 ns at slow and hold +0.103 ns
+at fast, and the timing views agree with the flat layout within 11.1 ps at every corner in both modes.
 
 Release 1.2: a full read tracker
 --------------------------------
@@ -369,9 +374,9 @@ block keeps one read a cycle on AR with 32 reads outstanding (``full_read_rate_p
 freed read leaves AR in the same order as before; the R beats of an ID still return to the reads of that ID in
 issue order. Nothing else at the ports changes. The base and the ECO revision carry the change from release 1.2
 on, and their hand-off views are made from the changed layouts (the base's in ``build/lsu_fix/handoff``); outline,
-pins, port budgets and the clock tree are those of release 1.1. The 150 MHz grade does not carry it: it ships its
-release 1.1 layout and views, so with all 32 read entries valid a read there still waits one cycle after an entry
-frees, and 32 entries sustain one read a cycle up to a 31-cycle round trip.
+pins, port budgets and the clock tree are those of release 1.1. The 150 MHz grade carries it from release 1.3, in
+its own layout; release 1.2 shipped the grade's release 1.1 layout and views, in which a read still waits one cycle
+after an entry frees with all 32 read entries valid.
 
 Clocks, resets and test
 -----------------------

@@ -602,10 +602,12 @@ The 150 MHz grade ``lsu_150`` is the base revision with ``clk_core`` at 6.67 ns.
 released RTL with the patches below, applied by make to a copy in the grade's build folder. Every
 behaviour at the ports is unchanged, cycle for cycle, including the two single-cycle loops: a load's
 forwarding check sees a store accepted the cycle before, and issue sees the IDs freed that cycle.
-The first three patches add state and were reviewed before use (*Design review*, section *Review
-of the 150 MHz grade changes*). The later patches change only the logic between the same
-registers. The freed-ID patch is proven equal to a synthesis of the first three, and the
-request-input patch equal to the patches before it in every state that the request port reaches.
+The head-flag, shallow-compare and ID-choice patches add state and were reviewed before use (*Design review*,
+section *Review of the 150 MHz grade changes*), and so was the shadow-write patch of release 1.3 (section *Review of
+the grade's 1.3 implementation*). Each other patch changes only the logic between the same registers and is proven
+equal to the patches before it: the freed-ID patch to a synthesis of the first three, the request-input and
+compare-once patches in every state that the request port reaches, and the ROB flag patch by induction over the
+ROB's registers. The shadow-write patch has a sequential proof of its own.
 
 .. list-table::
    :header-rows: 1
@@ -657,13 +659,29 @@ request-input patch equal to the patches before it in every state that the reque
        head, the next head loads them against the table that is then active.
      - Review finding V4: an apply before the first operation after reset loaded the bits from an
        entry never written, and ``axi_arid`` showed X while ``axi_arvalid`` was low.
+   * - release 1.3: compare once
+     - Each flag compares its block once, against the target that the registers give or, when the head after the
+       edge comes from the request, against the request's block. For a pop that starts in the block below, a second
+       equality per entry and, in the region table, the less-than of the same compare tree and an equality of the
+       limit against the block below give the result, and a one-bit select picks it at the end.
+     - The request-input patch held a second set of the region table's range compares and of the flags' equalities,
+       6,500 to 8,000 cells. A form that selected the block below ahead of the compares missed the request inputs
+       by 0.114 to 0.146 ns.
+   * - release 1.3: ROB flag groups
+     - The ROB's valid, fault and last flags load by groups of eight slots, each group under one enable, so that
+       synthesis gives each group a clock gate.
+     - The power report of the closed layout had the 768 flags clocked in every cycle, at 6.4 uW each.
+   * - release 1.3: shadow write from registers
+     - A region table write reaches the shadow table one cycle after its request, from registers that load on a
+       request. A copy to the active table at that edge, and the match bits' next table, take the shadow with that
+       write merged in.
+     - Synthesis kept the 960 shadow bits off clock gates, because their enable was decoded from the handshake's
+       held words. Review finding R1 gave the merged copy.
 
-The two release 1.2 patches above form the grade's 1.2 RTL (``make fix_sources``), which passes the
-1.2 testbench. Release 1.2 does not ship it: the grade's functional ECO, proven equal to a synthesis
-of that RTL, did not close at 6.67 ns in three attempts, because the allocation must then read the
-entry that the R beat frees, whose lookup by the beat's ID lies on the freed-ID loop that had
-0.111 ns of slack in release 1.1 (run record *Functional ECO of release 1.2*). The grade ships its
-release 1.1 layout, RTL and testbench, and review findings O1 and V4 stay open for it.
+Release 1.3 ships the grade's 1.2 RTL (the patches above up to the release 1.2 ones) with the three release 1.3
+patches, laid out from synthesis (run record *Implementation of the 150 MHz grade, release 1.3*). It passes the 1.2
+testbench (sign-off's bench on run r7); review findings O1 and V4 close for it with its whole sign-off. The release 1.2 grade, which shipped its release 1.1
+layout, RTL and testbench, builds from the release 1.2 commit.
 
 Mutants that survive the locked testbench on the grade's RTL are open. The testbench stays as
 released, and each gets the run that would catch it when the testbench is extended.

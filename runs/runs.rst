@@ -251,8 +251,40 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 2,072,858 / 2,072,858 / 2,285,674 um2
      - *Release run of 1.2*
+   * - 150 MHz grade from its 1.2 RTL with the release 1.1 flow (n1), next pointers' clocks later (n2), R port and
+       skid gates up the tree (n3)
+     - 70,160 cells
+     - sign-off slack and clocks; n3 also power, layout, function and logic
+     - -0.129 / +0.008 / +0.182 ns (sign-off)
+     - not read
+     - +0.116 / +0.107 / +0.110 ns
+     - not read
+     - 0 (n3)
+     - 1,439,509 um2 of cells (n3)
+     - *Implementation of the 150 MHz grade, release 1.3*
+   * - grade recovery steps r1 to r6: synthesis at high effort, power recovery, the two compare-once forms, ROB flag
+       groups, shadow write
+     - 55,063 to 65,301 cells
+     - sign-off slack, clocks, power and layout (r2, r3: path classes only)
+     - +0.033 to +0.253 ns (sign-off); r2, r3 -0.114 / -0.146 ns (own)
+     - not read
+     - +0.067 to +0.106 ns
+     - not read
+     - 0
+     - 1,385,700 to 1,459,900 um2 of cells
+     - *Implementation of the 150 MHz grade, release 1.3*
+   * - grade layout of release 1.3 (r7): all three recovery patches, four synthesis seeds, power recovery
+     - 59,104 cells
+     - sign-off function, logic, slack, clocks, power, electrical and layout; DRC, LVS, antenna and IR not run
+     - +0.086 ns (sign-off)
+     - not read
+     - +0.108 ns
+     - not read
+     - 0
+     - 1,430,400 um2 of cells
+     - *Implementation of the 150 MHz grade, release 1.3*
 
-The release run rebuilt the layouts of the two rows above with identical DEF files, and its record gives its stage
+The release run of 1.2 rebuilt the layouts of the fx9 row with identical DEF files, and its record gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
 25 s, clock tree 24 s, repair behind the tree 149 s, global routing with repair 121 s, detailed routing 15 s, repair on the
 extraction and its routing 13 s, final views and extraction 7 s, GDS about 20 s. The ECO's stages take about
