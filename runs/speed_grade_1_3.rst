@@ -290,7 +290,14 @@ layout, RTL and testbench, builds from the release 1.2 commit; the files that on
 Open
 ----
 
-- The shadow-write patch's own proof is described in the design review (finding R1 and its covering run); see the
-  state of ``grade/recovery/proof_shadow_write`` there.
+- Proofs of the recovery patches (``make grade_recovery_proofs``): the compare-once patch equal to the patches before
+  it in every state (73 runs, two broken copies rejected), the ROB flag patch by induction over the ROB's registers
+  (a copy with a wrong enable rejected), and the shadow-write patch by induction in two parts: no configuration
+  request in the cycle after another, on the handshake with both clocks free, and a miter of the configuration
+  registers and region table that holds every output and register equal and the shadow table equal once the pending
+  write is merged. Three signals of the miter's second copy are cut and asserted equal to the first copy's at every
+  step, which is what let the induction close. A copy without the merged write, one with the index from the wrong
+  address bits, and a handshake without its start term each fail it. A first bounded search of 12 cycles from reset
+  found the fault of review finding R1 on the first form of the patch.
 - The grade's whole sign-off run, its ``--release`` run and ``make signoff`` from a clean checkout of a release
   commit have not been run for release 1.3.
