@@ -253,8 +253,9 @@ to the patches before them instead (the specification's section *150 MHz grade*)
      - Fixed in the 1.2 RTL of the grade: the match bits load on an apply only with a head present
        (``head_change | (apply & head_valid)``). Release 1.2 shipped the grade's release 1.1 layout and RTL,
        which carry the released form, because its functional ECO did not close at 6.67 ns. From release 1.3
-       the grade is laid out from its 1.2 RTL (run record *Implementation of the 150 MHz grade, release 1.3*);
-       the finding closes for it with that layout's whole sign-off.
+       the grade is laid out from its 1.2 RTL (run record *Implementation of the 150 MHz grade, release 1.3*),
+       and its whole sign-off with the locked 1.2 testbench gave SIGNOFF PASS (run r7), which closes the finding
+       for the grade.
      - lockstep ``forward`` and ``regions`` (idle payload differences only); four-state reset
        check passes; the 1.2 review's region run (F9)
    * - V5
@@ -330,8 +331,8 @@ to the patches before them instead (the specification's section *150 MHz grade*)
        layouts carry the change by functional ECO. For the 150 MHz grade the ECO was proven equal to the
        grade's 1.2 RTL but did not close at 6.67 ns in three attempts, so release 1.2 shipped its release
        1.1 layout; from release 1.3 the grade's own layout of its 1.2 RTL carries the change and passes
-       ``workload,full_reads`` at 100 % (run r7), and the finding closes for it with that layout's whole
-       sign-off.
+       ``workload,full_reads`` at 100 %, and its whole sign-off with the locked 1.2 testbench gave SIGNOFF PASS
+       (run r7), which closes the finding for the grade.
      - ``workload,full_reads`` (fails on the 1.1 RTL at 97.0 %, passes on the 1.2 RTL at 100.0 %)
 
 Review of the 1.2 functional ECO

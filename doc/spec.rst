@@ -680,7 +680,7 @@ ROB's registers. The shadow-write patch has a sequential proof of its own.
 
 Release 1.3 ships the grade's 1.2 RTL (the patches above up to the release 1.2 ones) with the three release 1.3
 patches, laid out from synthesis (run record *Implementation of the 150 MHz grade, release 1.3*). It passes the 1.2
-testbench (sign-off's bench on run r7); review findings O1 and V4 close for it with its whole sign-off. The release 1.2 grade, which shipped its release 1.1
+testbench, and its whole sign-off gave SIGNOFF PASS on run r7, which closes review findings O1 and V4 for it. The release 1.2 grade, which shipped its release 1.1
 layout, RTL and testbench, builds from the release 1.2 commit.
 
 Mutants that survive the locked testbench on the grade's RTL are open. The testbench stays as

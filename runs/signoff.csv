@@ -17,23 +17,24 @@ lsu,setup_slack_ns,0.260198
 lsu,synth_cells,52655
 lsu,timed_endpoints,47806
 lsu,wire_length_um,6.03212e+06
+lsu_150,bench_full_read_rate_pct,100
 lsu_150,bench_fwd_load_cycles,5
 lsu_150,bench_read_beat_cycles,6
 lsu_150,bench_read_beat_rate_pct,100
 lsu_150,bench_store_rate_pct,100
-lsu_150,cell_area_um2,1.47799e+06
+lsu_150,cell_area_um2,1.43035e+06
 lsu_150,core_area_um2,3.27326e+06
 lsu_150,die_area_um2,3.37464e+06
 lsu_150,excepted_endpoints,316
 lsu_150,exceptions,20
-lsu_150,hold_slack_ns,0.093919
+lsu_150,hold_slack_ns,0.108156
 lsu_150,max_delays_ns,6.67
 lsu_150,period_ns,6.67
-lsu_150,power_mw,81.5278
-lsu_150,setup_slack_ns,0.12152
-lsu_150,synth_cells,68848
-lsu_150,timed_endpoints,48160
-lsu_150,wire_length_um,7.72456e+06
+lsu_150,power_mw,67.174
+lsu_150,setup_slack_ns,0.085834
+lsu_150,synth_cells,59104
+lsu_150,timed_endpoints,48808
+lsu_150,wire_length_um,7.04009e+06
 lsu_eco,bench_full_read_rate_pct,100
 lsu_eco,bench_fwd_load_cycles,5
 lsu_eco,bench_read_beat_cycles,6

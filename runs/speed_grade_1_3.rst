@@ -276,8 +276,22 @@ cell area and 7.8 % less wire; against the release 1.1 layout that release 1.2 s
 67.2 mW against 72.3 mW. Its flops now draw 19.0 mW and its clock buffers 13.6 mW. Sign-off's function and logic
 checks pass on it (bench 16 of 16 items with the locked 1.2 testbench, coverage, mutants, gate-level simulation,
 equivalence, the RTL comparison, structure, crossings), and its slack, clock, power, electrical, placement and
-routing checks pass; skew 0.436 ns, mean insertion delay 1.776 ns at the slow corner. The whole sign-off run of
-the grade, with DRC, LVS, antennas and IR drop, comes with the release run.
+routing checks pass; skew 0.436 ns, mean insertion delay 1.776 ns at the slow corner.
+
+After the switch the grade's whole sign-off ran on ``build/lsu_150`` (r7's layout). A first run passed every check
+but the record, whose figures were still the release 1.1 grade's. A second run with ``--record`` renewed them and
+gave SIGNOFF PASS (30 checks, 59 minutes on eight cores): DRC with the kit's extra rules 0 violations, LVS 11 of 11,
+0 antenna nets, IR drop 0.099 %, mutants 100 % and 100 %, goals 9 of 9. That closes review findings O1 and V4 for the
+grade.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3524 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=59104 ... cell_area_um2=1.4304e+06 wire_length_um=7.0401e+06 power_mw=67.174
+    period_ns=6.67 setup_slack_ns=0.085834 hold_slack_ns=0.10816 ...
+    SIGNOFF PASS lsu_150: 30 passed; not applicable: frozen, levels, faults, record
 
 The switch
 ----------
@@ -299,5 +313,5 @@ Open
   step, which is what let the induction close. A copy without the merged write, one with the index from the wrong
   address bits, and a handshake without its start term each fail it. A first bounded search of 12 cycles from reset
   found the fault of review finding R1 on the first form of the patch.
-- The grade's whole sign-off run, its ``--release`` run and ``make signoff`` from a clean checkout of a release
-  commit have not been run for release 1.3.
+- The grade's ``--release`` run, the strict antenna deck on its GDS and ``make signoff`` from a clean checkout of a
+  release commit have not been run for release 1.3.
