@@ -358,7 +358,8 @@ through the plan's text, and each row names the test or run that covers it.
      - serious
      - A configuration that falls back keeps its 1.1 layout, RTL and testbench, named in its design file, and its
        1.1 sign-off. The base and the ECO revision fall back together.
-     - ``make signoff`` on all three configurations at the release commit (not yet run)
+     - ``make signoff`` on all three configurations at the release commits of 1.2 and 1.3, both with exit 0
+       (run records *Release run of 1.2* and *Release run of 1.3*)
    * - E2
      - All 32 entries valid, entry 7 the only read of device ID 5; its last beat frees while a read of the same
        region takes ID 5 and entry 7. Allocation over free would leave the count at 2 with one read outstanding,
@@ -374,8 +375,9 @@ through the plan's text, and each row names the test or run that covers it.
      - moderate
      - Each configuration gets a frozen check against its own starting layout, and each ECO's change list is
        handed over.
-     - sign-off frozen check on all three (not yet run); the patch stage locks every register, clock gate and
-       clock buffer and keeps them from repair
+     - sign-off frozen check on the base and the ECO revision in the release runs of 1.2 and 1.3; the grade
+       took no ECO in either release, so sign-off's frozen check does not apply to it. The patch stage locks every
+       register, clock gate and clock buffer and keeps them from repair
    * - E4
      - At ``SB_ENTRIES`` = 32, the allowed maximum, 32 sent stores fill all 32 write entries, so "the write
        tracker is never full" is false, though no stall follows.
@@ -542,7 +544,8 @@ record *Implementation of the 150 MHz grade, release 1.3*.
      - Work in a build folder of its own and switch configuration, design file, bench, goals and ``make signoff``
        in one commit once the layout closes.
      - Runs n1 to r7 in their own folders (``make grade13_final`` until the switch); one commit switched the
-       grade to the new layout. ``make signoff`` at the release commit: not yet run.
+       grade to the new layout. ``make signoff`` at the release commit 62f728e ended with exit 0 (run record
+       *Release run of 1.3*).
    * - P7
      - A lookup loaded from the ``axi_rid`` pins puts logic in front of the R port registers.
      - minor

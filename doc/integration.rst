@@ -284,7 +284,8 @@ The 150 MHz grade
 
 The grade ``lsu_150`` has the base's outline, pins (``doc/pins_150.csv`` equals ``doc/pins_base.csv``), abstract and
 port budgets in ns, with ``clk_core`` at 6.67 ns. Its hand-off folder is ``build/lsu_150/handoff`` with the base's set
-of files, and its SDCs name these reference registers on the release 1.3 layout (run r7).
+of files, and its SDCs name these reference registers on the release 1.3 layout (run r7, which the release run of
+1.3 rebuilt to an identical DEF file and whose views it wrote again).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 lays the 150 MHz grade out again from its 1.2 RTL and recovers its power and area. The grade now carries
+the 1.2 change (a full read tracker takes the entry that frees in its issue cycle) in its own RTL and passes the
+locked 1.2 testbench, which closes review findings O1 and V4 for it. The base and the ECO revision are those of
+release 1.2: their RTL, patches, scripts and settings are unchanged, and their layouts rebuild to the DEF files of
+release 1.2.
+
+The release run was ``make signoff`` from a clean checkout of commit 62f728e, followed by ``signoff run --release`` on
+``signoff/lsu.toml``, ``signoff/lsu_eco.toml`` and ``signoff/lsu_150.toml`` (*Release run of 1.3*). ``make signoff``
+ended with exit 0 after 2 h 41 min; every step passed, and its sign-off runs, with the kit's extra DRC rules, gave
+SIGNOFF PASS on all three configurations. The strict antenna deck found no violation on the three shipped GDS. All
+three ``--release`` runs gave SIGNOFF PASS with signoff/pending empty and every figure equal to the record: the base
+and the ECO revision at +0.260 and +0.261 ns setup and +0.087 ns hold as in release 1.2, the grade at +0.086 ns setup
+(6.67 ns) and +0.108 ns hold. The base's and the ECO revision's final DEF files matched those of release 1.2 byte for
+byte, and the grade's matched that of its run of record (run r7).
+
+Changes
+~~~~~~~
+
+- The grade's RTL is the 1.2 RTL with the grade's patches in their 1.2 form (``grade/rtl``, ``fix/rtl``) and three
+  recovery patches (``grade/recovery``): the request-input select compares once, with the pop's block below
+  resolved late; the ROB's slot flags are written in groups of eight under one enable; and the shadow table is
+  written one cycle later from registers, with the pending write merged into an apply copy of that cycle
+  (*Load-store unit specification*, section *150 MHz grade*). Each recovery patch has a proof that a broken copy
+  fails, and the shadow-write patch was reviewed (*Design review*, rows R1 to R11).
+- The grade's layout is made from synthesis (``make grade_final``): synthesis at high effort in four builds from
+  different seeds, the next pointers' clocks 0.30 ns later than the balanced tree, the R port and skid registers'
+  clock gates moved up the tree, and power recovery on the routed layout with the SRAM input repeaters kept and hold
+  repaired at the fast corner of both modes.
+- Against the release 1.1 layout that release 1.2 shipped: 59,104 cells in place of 68,848 (-14.2 %), 67.2 mW in
+  place of 81.5 mW (-17.6 %), 1.430 mm2 of cells in place of 1.478 (-3.2 %) and 7.04 m of wire in place of 7.72 m
+  (-8.8 %). The grade's configuration has the goals ``synth_cells`` at most 60,000 and ``power_mw`` at most 72.3,
+  and ``bench_full_read_rate_pct`` at least 99.
+- ``make signoff`` builds the grade from synthesis, runs its allocation and recovery proofs, and compares the base's
+  and the ECO revision's final DEF files with those of release 1.2 (``fix/shipped_defs.sha256``).
+- The grade's release 1.1 testbench copy and its ECO rules are removed; release 1.2 still builds from its commit.
+
+Known limits
+~~~~~~~~~~~~
+
+- The grade's worst setup slack is +0.086 ns at 6.67 ns, against +0.122 ns in release 1.1; the request-input class
+  is its closest (+0.094 ns on the project's extraction).
+- The next pointers are not gated again (review finding P3): their enables still come out of the issue decision.
+- Review findings F11 (the base's ``rdec`` is X in four-state simulation when an idle ``axi_rid`` is X) and F8 (the
+  grade's proofs assume the match bits equal a lookup in every state) are open; neither changes two-state behaviour.
+- The base's freed-ID loop has 0.196 ns less slack at the final stage than in release 1.1 (+0.186 against +0.382 ns).
+
+
 Release 1.2
 -----------
 

@@ -680,11 +680,16 @@ ROB's registers. The shadow-write patch has a sequential proof of its own.
 
 Release 1.3 ships the grade's 1.2 RTL (the patches above up to the release 1.2 ones) with the three release 1.3
 patches, laid out from synthesis (run record *Implementation of the 150 MHz grade, release 1.3*). It passes the 1.2
-testbench, and its whole sign-off gave SIGNOFF PASS on run r7, which closes review findings O1 and V4 for it. The release 1.2 grade, which shipped its release 1.1
-layout, RTL and testbench, builds from the release 1.2 commit.
+testbench, and its whole sign-off gave SIGNOFF PASS on run r7, which closes review findings O1 and V4 for it; the
+release run of 1.3 rebuilt that layout and gave SIGNOFF PASS on it again. The release 1.2 grade, which shipped its
+release 1.1 layout, RTL and testbench, builds from the release 1.2 commit.
 
 Mutants that survive the locked testbench on the grade's RTL are open. The testbench stays as
-released, and each gets the run that would catch it when the testbench is extended.
+released, and each gets the run that would catch it when the testbench is extended. The rows below survived the
+release 1.1 testbench on the grade's release 1.1 RTL. The 1.2 testbench adds runs aimed at the first
+(``latency,id_choice``) and at apply cases (``regions,apply_cases``); the last two rows were not run again as
+mutants against it. On the grade's 1.3 RTL, sign-off's mutants check caught every mutant it drew (30 of 30 and 20
+of 20 of the control logic, release run of 1.3).
 
 .. list-table::
    :header-rows: 1

@@ -283,8 +283,29 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 1,430,400 um2 of cells
      - *Implementation of the 150 MHz grade, release 1.3*
+   * - grade's whole sign-off on r7's layout after the switch, with ``--record``
+     - 59,104 cells
+     - whole sign-off (DRC with the kit's extra rules, LVS, antenna, IR)
+     - +0.086 ns (sign-off)
+     - 0
+     - +0.108 ns
+     - 0
+     - 0
+     - 1,430,400 um2 of cells
+     - *Implementation of the 150 MHz grade, release 1.3*
+   * - release run of 1.3: base and ECO as in release 1.2, 150 MHz grade at its 1.3 layout (r7)
+     - 52,655 / 52,655 / 59,104 cells
+     - whole sign-off and ``--release``
+     - +0.260 / +0.261 / +0.086 ns (sign-off)
+     - 0
+     - +0.087 / +0.087 / +0.108 ns
+     - 0
+     - 0
+     - 1,265,200 / 1,265,200 / 1,430,400 um2 of cells
+     - *Release run of 1.3*
 
-The release run of 1.2 rebuilt the layouts of the fx9 row with identical DEF files, and its record gives its stage
+The release runs of 1.2 and 1.3 rebuilt the layouts of the fx9 row with identical DEF files, the release run of 1.3
+rebuilt r7's with an identical DEF file, and the record of 1.2 gives its stage
 times. Run times of the base run before it on eight threads: synthesis 30 s, floorplan to detailed placement about
 25 s, clock tree 24 s, repair behind the tree 149 s, global routing with repair 121 s, detailed routing 15 s, repair on the
 extraction and its routing 13 s, final views and extraction 7 s, GDS about 20 s. The ECO's stages take about
