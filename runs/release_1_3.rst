@@ -77,6 +77,26 @@ configuration, with two set aside by sign-off's rule (SRAM pins). The grade's go
 59,104 against at most 60,000, ``power_mw`` 67.174 against at most 72.3, and ``bench_full_read_rate_pct`` 100 against
 at least 99 among them).
 
+The last lines of the three ``--release`` runs::
+
+    PASS  drc          3 of 3 items passed, 839 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsu: 32 passed; not applicable: levels, faults
+    figures: ... synth_cells=52655 cell_area_um2=1.2652e+06 wire_length_um=6.0321e+06 power_mw=66.052 period_ns=7.3 setup_slack_ns=0.2602 hold_slack_ns=0.086638
+
+    PASS  drc          3 of 3 items passed, 774 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsu_eco: 32 passed; not applicable: levels, faults
+    figures: ... synth_cells=52655 cell_area_um2=1.2652e+06 wire_length_um=6.0487e+06 power_mw=66.052 period_ns=7.3 setup_slack_ns=0.26062 hold_slack_ns=0.086762
+
+    PASS  drc          3 of 3 items passed, 836 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsu_150: 31 passed; not applicable: frozen, levels, faults
+    figures: ... synth_cells=59104 cell_area_um2=1.4304e+06 wire_length_um=7.0401e+06 power_mw=67.174 period_ns=6.67 setup_slack_ns=0.085834 hold_slack_ns=0.10816
+
 The rebuilt release 1.1 layout of the base, the functional ECO's starting point, matched the DEF that release 1.1
 signed off, and the base's and the ECO revision's final DEF files matched those of the release run of 1.2, byte for
 byte. The grade's final DEF matched that of run r7 (*Implementation of the 150 MHz grade, release 1.3*), on which
