@@ -3,6 +3,9 @@ THREADS ?= 8
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTHESIZE_150 = gatesyn tools/synth_150.tcl
 SYNTHESIZE_150_13 = gatesyn tools/synth_150_13.tcl
+# The base of release 1.4 at high effort.
+SYNTHESIZE_BASE = gatesyn tools/synth_base.tcl
+SYNTH_BASE_SCRIPT := tools/synth_base.tcl
 PLACE_ROUTE = laypnr -exit
 REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck
