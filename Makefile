@@ -22,6 +22,7 @@ include flow/handoff.mk
 include scripts/abstract.mk
 include scripts/antenna.mk
 include grade/grade.mk
+include base/base.mk
 include fix/fix.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
@@ -189,6 +190,7 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) grade_gds || status=1; \
+	$(MAKE) grade_def || status=1; \
 	$(MAKE) fix_start_defs || status=1; \
 	{ $(MAKE) fix_synth && $(MAKE) fix; } || status=1; \
 	$(MAKE) eco || status=1; \
