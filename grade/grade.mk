@@ -22,6 +22,18 @@ grade_sources:
 grade_synth grade_place grade_clock_tree grade_repair_tree grade_route_global grade_route grade_final grade_gds grade_early grade_check: grade_%: grade_sources
 	$(GRADE_MAKE) $*
 
+# RUN OF RECORD
+# The grade's final DEF must rebuild byte for byte to that of its run of record, r7 (SHA-256 in grade/final_def.sha256).
+.PHONY: grade_def
+# A sum with its first digit changed must be rejected.
+grade_def: grade_final
+	sha256sum -c grade/final_def.sha256
+	@mkdir -p $(GRADE_BUILD)/cases
+	@awk '{ print (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) }' grade/final_def.sha256 > $(GRADE_BUILD)/cases/final_def.sha256
+	@if sha256sum --status -c $(GRADE_BUILD)/cases/final_def.sha256; then \
+	    echo "grade DEF case: FAIL, a changed sum was accepted"; exit 1; fi
+	@echo "grade DEF case: PASS, a changed sum was rejected"
+
 # HAND-OFF AND CHECKS
 # The base's hand-off views, their checks and the own checks, run on the grade's build and RTL. Every step runs even
 # when one before it fails, and the target fails if any did.
