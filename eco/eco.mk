@@ -1,8 +1,9 @@
 # ECO REVISION
 # The R and B pins move to the east edge on a copy of the base's final database, since release 1.2 the base after
 # its functional ECO. Stages rerun when the content of their inputs changes, as the base stages do.
-ECO_BUILD := build/lsu_eco
-ECO_START := build/lsu_fix
+ECO_BUILD ?= build/lsu_eco
+ECO_START ?= build/lsu_fix
+ECO_PIN_FILE ?=
 ECO_COMMON := eco/settings.tcl flow/settings.tcl flow/checks.tcl
 
 .PHONY: eco eco_changes eco_cases
@@ -14,7 +15,7 @@ $(ECO_BUILD)/stamps/%.sum: $$(ECO_INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ECO_INPUTS_base = eco/base.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_START)/final.odb
-ECO_INPUTS_pins = eco/pins.tcl $(ECO_COMMON) constraints/lsu_func.sdc $(ECO_START)/final.odb
+ECO_INPUTS_pins = eco/pins.tcl $(ECO_COMMON) constraints/lsu_func.sdc $(ECO_START)/final.odb $(ECO_PIN_FILE)
 ECO_INPUTS_route_global = eco/route_global.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_BUILD)/1_pins.odb
 ECO_INPUTS_route_detail = eco/route_detail.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_BUILD)/2_route_global.odb
 ECO_INPUTS_final = eco/final.tcl $(ECO_COMMON) $(SDC_BOTH) $(ECO_BUILD)/3_route_detail.odb
@@ -26,7 +27,7 @@ define eco_stage
 $(ECO_BUILD)/$(1): $(ECO_BUILD)/stamps/$(2).sum
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco stage $(2)"
-	@/usr/bin/time -f "eco stage $(2): %e s" env FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_START) \
+	@/usr/bin/time -f "eco stage $(2): %e s" env FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_START) ECO_PIN_FILE=$(ECO_PIN_FILE) \
 	    $(PLACE_ROUTE) eco/$(2).tcl > $(ECO_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
 endef
 $(eval $(call eco_stage,reports/base_port_registers.txt,base))

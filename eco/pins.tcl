@@ -111,13 +111,37 @@ foreach pool $pools {
     lappend starts {*}[lrepeat $count $start]
 }
 
+# PIN FILE
+# Once the moved pins have been handed to the top level, they keep the places of the committed pin file, and the
+# slots above are only reported beside them.
+set file_places {}
+if {$eco_pin_file ne ""} {
+    set pin_file [open $eco_pin_file]
+    foreach line [split [read $pin_file] \n] {
+        if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+        lassign [split $line ,] name direction layer_name edge x y
+        if {$name in $order} { dict set file_places $name [list $layer_name $x $y] }
+    }
+    close $pin_file
+    if {[dict size $file_places] != [llength $order]} {
+        error "eco pins: $eco_pin_file places [dict size $file_places] of the [llength $order] moved pins"
+    }
+}
+
 # MOVE
 # The net of each moved pin, and every net of a following buffer, loses its wire and is routed again.
 set moved_nets {}
 foreach name $order offset $offsets start $starts {
     set track [expr {$start + $offset}]
     set y [ord::dbu_to_microns [expr {$track_origin + $track * $track_step}]]
-    place_pin -pin_name $name -layer $moved_pin_layer -location [list $edge_x $y] -force_to_die_boundary
+    if {[dict exists $file_places $name]} {
+        set slot $y
+        lassign [dict get $file_places $name] layer_name x y
+        place_pin -pin_name $name -layer $layer_name -location [list $x $y] -force_to_die_boundary
+        puts [format "eco pin %-16s file %8.2f  slot %8.2f" $name $y $slot]
+    } else {
+        place_pin -pin_name $name -layer $moved_pin_layer -location [list $edge_x $y] -force_to_die_boundary
+    }
     lappend moved_nets [[$block findBTerm $name] getNet]
     set anchor [ord::dbu_to_microns [expr {round([dict get $anchors $name])}]]
     puts [format "eco pin %-16s east %8.2f  anchor %8.2f" $name $y $anchor]

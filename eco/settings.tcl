@@ -14,6 +14,8 @@ set moved_pin_groups {
 set moved_pin_layer [lindex $pin_horizontal_layers 0]
 set moved_pin_spacing_tracks 6
 set moved_pin_group_gap 10.0          ;# um between groups
+# The committed pin file whose places the moved pins take; empty, they take the slots nearest their registers.
+set eco_pin_file [expr {[info exists ::env(ECO_PIN_FILE)] ? $::env(ECO_PIN_FILE) : ""}]
 set port_buffer_reach 40.0            ;# um from its old pin, within which a port buffer follows the pin
 
 # LEGALIZATION AND FILL
