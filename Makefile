@@ -23,6 +23,8 @@ include scripts/abstract.mk
 include scripts/antenna.mk
 include grade/grade.mk
 include base/base.mk
+include base/proof/proof.mk
+include scripts/tracker_x.mk
 include fix/fix.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
