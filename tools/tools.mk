@@ -6,6 +6,7 @@ SYNTHESIZE_150_13 = gatesyn tools/synth_150_13.tcl
 # The base of release 1.4 at high effort.
 SYNTHESIZE_BASE = gatesyn tools/synth_base.tcl
 SYNTH_BASE_SCRIPT := tools/synth_base.tcl
+REPAIR_BASE_SCRIPT := tools/repair_base.tcl
 PLACE_ROUTE = laypnr -exit
 REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck
