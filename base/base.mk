@@ -7,18 +7,21 @@
 #   BASE_PATCHES   patches in place of the 1.2 patch and every patch of base/rtl
 #   BASE_EFFORT    high (the base's synthesis of release 1.4) or medium (the flow's)
 #   BASE_RECOVERY  off: no power recovery after routing
+#   BASE_SEED      synthesis seed
 BASE_BUILD ?= build/lsu_base
 BASE_EFFORT ?= high
+BASE_SEED ?= 0
 BASE_SYNTHESIZE = $(if $(filter medium,$(BASE_EFFORT)),$(SYNTHESIZE),$(SYNTHESIZE_BASE))
-BASE_SYNTH_SCRIPTS = tools/synth.tcl $(if $(filter medium,$(BASE_EFFORT)),,$(SYNTH_BASE_SCRIPT))
+BASE_SYNTH_SCRIPTS = tools/synth.tcl $(if $(filter medium,$(BASE_EFFORT)),,$(SYNTH_BASE_SCRIPT) $(BASE_BUILD)/flow/synth_seed.tcl)
 BASE_MAKE = $(MAKE) BUILD=$(BASE_BUILD) FLOW_DIR=$(BASE_BUILD)/flow RTL_LIST=$(BASE_BUILD)/rtl/lsu.f \
-    SYNTHESIZE="$(BASE_SYNTHESIZE)" SYNTH_SCRIPTS="$(BASE_SYNTH_SCRIPTS)" FLOORPLAN_CHECK=$(BASE_BUILD)/flow/check_floorplan.tcl
+    SYNTHESIZE="$(BASE_SYNTHESIZE)" SYNTH_SCRIPTS="$(BASE_SYNTH_SCRIPTS)" REPAIR_SCRIPTS="tools/repair.tcl $(REPAIR_BASE_SCRIPT)" \
+    FLOORPLAN_CHECK=$(BASE_BUILD)/flow/check_floorplan.tcl
 
 .PHONY: base_sources base_synth base_place base_clock_tree base_repair_tree base_route_global base_route base_final base_gds \
 	base_early base_check base_equiv
 
 base_sources:
-	@BASE_PATCHES="$(BASE_PATCHES)" BASE_RECOVERY="$(BASE_RECOVERY)" base/sources.sh $(BASE_BUILD)
+	@BASE_PATCHES="$(BASE_PATCHES)" BASE_RECOVERY="$(BASE_RECOVERY)" BASE_SEED="$(BASE_SEED)" base/sources.sh $(BASE_BUILD)
 
 base_synth base_place base_clock_tree base_repair_tree base_route_global base_route base_final base_gds base_early base_check base_equiv: base_%: base_sources
 	$(BASE_MAKE) $*

@@ -11,3 +11,7 @@ set base_pin_file doc/pins_base.csv
 # POWER RECOVERY
 # Spare setup slack beyond the routed margin goes to smaller cells on the extracted layout, before the final views.
 set power_recovery_percent 100
+
+# REPAIR
+# The issue loop missed by 0.08 ns at sign-off on 29 endpoints after the RTL changes, with the flow's repair.
+set repair_hook tools/repair_base.tcl

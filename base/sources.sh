@@ -5,6 +5,7 @@
 # content changes, so the stages behind it rerun only on a real change.
 #   BASE_PATCHES   the patches to apply in place of the default list
 #   BASE_RECOVERY  off: no power recovery after routing
+#   BASE_SEED      synthesis seed, 0 unless set
 build=$1
 [ -n "$build" ] || { echo "usage: sources.sh BUILD"; exit 1; }
 fresh=$build/sources.new
@@ -17,6 +18,8 @@ cat flow/settings.tcl base/settings.tcl > "$fresh/flow/settings.tcl" || exit 1
 if [ "$BASE_RECOVERY" = off ]; then
     printf '%s\n' "" "# Without power recovery." "unset -nocomplain power_recovery_percent" >> "$fresh/flow/settings.tcl"
 fi
+# The synthesis seed, a file of its own so that only synthesis reruns when it changes.
+echo "set synth_seed ${BASE_SEED:-0}" > "$fresh/flow/synth_seed.tcl" || exit 1
 # The clock reports and the floorplan check read the base's settings too.
 for script in flow/*.tcl scripts/clock_report.tcl scripts/insertion_delay.tcl scripts/check_floorplan.tcl; do
     name=$(basename "$script")
