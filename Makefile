@@ -8,10 +8,10 @@ RTL := $(shell cat $(RTL_LIST))
 CONFIG := signoff/lsu.toml
 ECO_CONFIG := signoff/lsu_eco.toml
 export FLOW_BUILD := $(BUILD)
-# Release 1.2 ships the base as its functional ECO on the release 1.1 layout; its hand-off views and the checks of
-# the shipped layout read this folder. The 150 MHz grade ships its own layout of its 1.2 RTL, made from synthesis
-# (release 1.3).
-SHIP_BUILD := build/lsu_fix
+# Since release 1.4 the base ships its own layout of its 1.2 RTL with the 1.4 patches, made from synthesis in the
+# base's build folder; its hand-off views and the checks of the shipped layout read that folder. The 150 MHz grade
+# ships its own layout of its 1.2 RTL, made from synthesis (release 1.3).
+SHIP_BUILD := build/lsu_base
 GRADE_SHIP_BUILD := build/lsu_150
 
 include tools/tools.mk
@@ -31,7 +31,7 @@ include fix/fix.mk
 	image equiv early check clock_check eco_clock_check insertion_delay eco_insertion_delay signoff ci clean FORCE
 .SECONDEXPANSION:
 
-all: place
+all: base_final
 
 # STAMPS
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is rewritten only on a change.
@@ -124,20 +124,20 @@ $(BUILD)/lsu.gds: $(BUILD)/final.odb flow/gds.py
 # PICTURE
 image: doc/layout_floorplan.png doc/layout_placed.png doc/layout_routed.png doc/layout_eco_routed.png
 # The floorplan from the routed layout's shapes and placement density, labelled and drawn without signal wiring.
-doc/layout_floorplan.png: $(BUILD)/final.odb flow/image_floorplan.tcl flow/image_labels.py
+doc/layout_floorplan.png: $(SHIP_BUILD)/final.odb flow/image_floorplan.tcl flow/image_labels.py
 	mkdir -p build/image
-	IMAGE_DEF=$(BUILD)/final.def IMAGE_DIR=build/image $(IMAGE) flow/image_floorplan.tcl > build/image/floorplan.log 2>&1 \
+	IMAGE_DEF=$(SHIP_BUILD)/final.def IMAGE_DIR=build/image $(IMAGE) flow/image_floorplan.tcl > build/image/floorplan.log 2>&1 \
 	    || { tail -20 build/image/floorplan.log; exit 1; }
 	python3 flow/image_labels.py build/image $@
 
 # Cells vanish from a picture narrower than about 1,500 pixels, so it is drawn wide and shrunk.
-doc/layout_placed.png: $(BUILD)/7_place_detail.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_full.png IMAGE_WIDTH=1600 \
-	    $(IMAGE) flow/image.tcl > $(BUILD)/logs/image.log 2>&1
-	IMAGE_DEF=$(BUILD)/7_place_detail.def IMAGE_PNG=$(BUILD)/reports/place_rudy.png IMAGE_WIDTH=1600 IMAGE_RUDY=1 \
-	    $(IMAGE) flow/image.tcl >> $(BUILD)/logs/image.log 2>&1
-	convert $(BUILD)/reports/place_full.png -resize 1000x -colors 64 $@
-# The shipped base, since release 1.2 its functional ECO.
+doc/layout_placed.png: $(SHIP_BUILD)/7_place_detail.odb flow/image.tcl
+	IMAGE_DEF=$(SHIP_BUILD)/7_place_detail.def IMAGE_PNG=$(SHIP_BUILD)/reports/place_full.png IMAGE_WIDTH=1600 \
+	    $(IMAGE) flow/image.tcl > $(SHIP_BUILD)/logs/image.log 2>&1
+	IMAGE_DEF=$(SHIP_BUILD)/7_place_detail.def IMAGE_PNG=$(SHIP_BUILD)/reports/place_rudy.png IMAGE_WIDTH=1600 IMAGE_RUDY=1 \
+	    $(IMAGE) flow/image.tcl >> $(SHIP_BUILD)/logs/image.log 2>&1
+	convert $(SHIP_BUILD)/reports/place_full.png -resize 1000x -colors 64 $@
+# The shipped base.
 doc/layout_routed.png: $(SHIP_BUILD)/final.odb flow/image.tcl
 	IMAGE_DEF=$(SHIP_BUILD)/final.def IMAGE_PNG=$(SHIP_BUILD)/reports/routed_full.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
 	    $(IMAGE) flow/image.tcl > $(SHIP_BUILD)/logs/image_routed.log 2>&1
@@ -177,26 +177,22 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 	    sed -n '/^clock clk_core/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 # SIGN-OFF
-# The base's release 1.1 layout, rebuilt from the committed sources and compared with the DEF that release 1.1 signed
-# off; the base's functional ECO on its routed layout (release 1.2), with its equivalence, scan and change checks;
-# the ECO revision's pin move on the changed base, and both shipped DEF files compared with the release run of 1.2;
-# the grade's layout from its synthesis (release 1.3); the hand-off views of the three shipped layouts and their
-# checks, and the project's own checks. Every step runs even when one before it
-# fails, and the target fails if any did. Then sign-off: the base and ECO runs side by side, a minute apart so that
-# their records are not written at once, and the grade's after both, beside the grade's RTL proofs and the strict
-# antenna deck, which runs on the three shipped GDS and then on its bad input, one at a time. Each run keeps its log
-# in its build folder. A sign-off run holds up to 10 GB and its DRC about 15 GB more in parallel decks, so three at
-# once took the machine past its 47 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv; --release runs the release bars.
+# The base's layout from its synthesis (release 1.4) and the ECO revision's pin move on it, with its change list; the
+# grade's layout from its synthesis (release 1.3), compared with its run of record; the hand-off views of the three
+# shipped layouts and their checks, and the project's own checks. Every step runs even when one before it fails, and
+# the target fails if any did. Then sign-off: the base and ECO runs side by side, a minute apart so that their
+# records are not written at once, and the grade's after both, beside the RTL proofs of the base and the grade, the
+# tracker simulation and the strict antenna deck, which runs on the three shipped GDS and then on its bad input, one
+# at a time. Each run keeps its log in its build folder. A sign-off run holds up to 10 GB and its DRC about 15 GB
+# more in parallel decks, so three at once took the machine past its 47 GB. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv; --release runs the release bars.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) gds
+	$(MAKE) base_gds
 	status=0; \
 	$(MAKE) grade_gds || status=1; \
 	$(MAKE) grade_def || status=1; \
-	$(MAKE) fix_start_defs || status=1; \
-	{ $(MAKE) fix_synth && $(MAKE) fix; } || status=1; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) fix_shipped_defs || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_sdc_check || status=1; \
 	$(MAKE) handoff_sdc_cases || status=1; \
@@ -204,48 +200,50 @@ signoff:
 	$(MAKE) view_cases || status=1; \
 	$(MAKE) abstract_check || status=1; \
 	$(MAKE) abstract_cases || status=1; \
-	$(MAKE) check || status=1; \
+	$(MAKE) base_check || status=1; \
 	$(MAKE) clock_check || status=1; \
 	$(MAKE) eco_clock_check || status=1; \
-	$(MAKE) scan_shift SCAN_NETLIST=$(SHIP_BUILD)/final.v || status=1; \
-	$(MAKE) scan_shift SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
-	$(MAKE) reset_x || status=1; \
-	$(MAKE) fix_reset_x || status=1; \
+	$(MAKE) base_scan_shift SCAN_NETLIST=$(SHIP_BUILD)/final.v || status=1; \
+	$(MAKE) base_scan_shift SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
+	$(MAKE) base_reset_x || status=1; \
 	$(MAKE) grade_views || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SHIP_BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	{ proofs=0; for target in grade_proof grade_restructure grade_restructure_cases grade_input_proof \
-	    grade_allocation_proof grade_recovery_proofs; do \
-	    $(MAKE) $$target || proofs=1; done; exit $$proofs; } > $(GRADE_BUILD)/logs/grade_proofs.log 2>&1 & proofs=$$!; \
+	{ proofs=0; for target in base_proofs tracker_x tracker_x_cases grade_proof grade_restructure grade_restructure_cases \
+	    grade_input_proof grade_allocation_proof grade_recovery_proofs; do \
+	    $(MAKE) $$target || proofs=1; done; exit $$proofs; } > $(GRADE_BUILD)/logs/proofs.log 2>&1 & proofs=$$!; \
 	{ strict=0; $(MAKE) antenna_strict ANTENNA_SERIAL=1 || strict=1; $(MAKE) antenna_cases || strict=1; exit $$strict; } \
 	    > $(SHIP_BUILD)/logs/antenna.log 2>&1 & antenna=$$!; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_SHIP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$antenna || status=1; \
 	wait $$proofs || status=1; \
-	grep -hE "^(proof|restructure|allocation proof|rob flags proof|shadow write proof)" $(GRADE_BUILD)/logs/grade_proofs.log; \
+	grep -hE "^(proof|restructure|allocation proof|rob flags proof|shadow write proof|id decode proof|tracker x|case )" \
+	    $(GRADE_BUILD)/logs/proofs.log; \
 	grep -hE "^antenna" $(SHIP_BUILD)/logs/antenna.log; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)|^ +(fail|error)" $(SHIP_BUILD)/logs/signoff.log $(ECO_BUILD)/logs/signoff.log \
 	    $(GRADE_SHIP_BUILD)/logs/signoff.log; \
 	exit $$status
 
 # CI
-# The testbench with its coverage and mutants, the four-state reset check of the released and the 1.2 RTL, the flow through scan stitching with its
-# stage checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched
-# netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed
-# placement; then the 150 MHz grade's placement with its early checks and floorplan targets.
-ci: fix_sources
+# The testbench with its coverage and mutants, the four-state reset check of the base's RTL and synthesis, the
+# tracker simulation with unknown idle IDs and its failing case, the base's flow through scan stitching with its stage
+# checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched netlist
+# with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed placement;
+# then the 150 MHz grade's placement with its early checks and floorplan targets.
+ci: base_sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) reset_x
-	$(MAKE) fix_reset_x
-	$(MAKE) scan_stitch
-	$(MAKE) scan_shift
-	$(MAKE) check_cases
+	$(MAKE) base_reset_x
+	$(MAKE) tracker_x
+	$(MAKE) tracker_x_cases
+	$(MAKE) base_scan_stitch
+	$(MAKE) base_scan_shift
+	$(MAKE) base_check_cases
 	$(MAKE) eco_cases
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check
+	$(MAKE) base_equiv
+	$(MAKE) base_early
+	$(MAKE) base_check
 	$(MAKE) grade_early
 	$(MAKE) grade_check
 

@@ -17,11 +17,12 @@ BASE_MAKE = $(MAKE) BUILD=$(BASE_BUILD) FLOW_DIR=$(BASE_BUILD)/flow RTL_LIST=$(B
     SYNTHESIZE="$(BASE_SYNTHESIZE)" SYNTH_SCRIPTS="$(BASE_SYNTH_SCRIPTS)" REPAIR_SCRIPTS="tools/repair.tcl $(REPAIR_BASE_SCRIPT)" \
     FLOORPLAN_CHECK=$(BASE_BUILD)/flow/check_floorplan.tcl
 
-.PHONY: base_sources base_synth base_place base_clock_tree base_repair_tree base_route_global base_route base_final base_gds \
-	base_early base_check base_equiv
+BASE_TARGETS := base_synth base_scan_stitch base_place base_clock_tree base_repair_tree base_route_global base_route base_final \
+	base_gds base_early base_check base_equiv base_scan_shift base_check_cases base_reset_x
+.PHONY: base_sources $(BASE_TARGETS)
 
 base_sources:
 	@BASE_PATCHES="$(BASE_PATCHES)" BASE_RECOVERY="$(BASE_RECOVERY)" BASE_SEED="$(BASE_SEED)" base/sources.sh $(BASE_BUILD)
 
-base_synth base_place base_clock_tree base_repair_tree base_route_global base_route base_final base_gds base_early base_check base_equiv: base_%: base_sources
+$(BASE_TARGETS): base_%: base_sources
 	$(BASE_MAKE) $*

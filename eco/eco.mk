@@ -1,9 +1,10 @@
 # ECO REVISION
-# The R and B pins move to the east edge on a copy of the base's final database, since release 1.2 the base after
-# its functional ECO. Stages rerun when the content of their inputs changes, as the base stages do.
+# The R and B pins move to the east edge on a copy of the base's final database. They were handed to the top level,
+# so they take the places of the committed pin file. Stages rerun when the content of their inputs changes, as the
+# base stages do.
 ECO_BUILD ?= build/lsu_eco
-ECO_START ?= build/lsu_fix
-ECO_PIN_FILE ?=
+ECO_START ?= $(SHIP_BUILD)
+ECO_PIN_FILE ?= doc/pins_eco.csv
 ECO_COMMON := eco/settings.tcl flow/settings.tcl flow/checks.tcl
 
 .PHONY: eco eco_changes eco_cases

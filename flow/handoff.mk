@@ -9,7 +9,7 @@ HANDOFF_SDC_shift := $(SDC_SHIFT)
 HANDOFF_LIMITS_lsu := signoff/lsu.limits.toml
 HANDOFF_LIMITS_lsu_eco := signoff/lsu.limits.toml signoff/lsu_eco.limits.toml
 HANDOFF_LIMITS_lsu_150 := signoff/lsu_150.limits.toml
-HANDOFF_LIMITS_lsu_fix := signoff/lsu.limits.toml
+HANDOFF_LIMITS_lsu_base := signoff/lsu.limits.toml
 HANDOFF_LIMITS_lsu_150_fix := signoff/lsu_150.limits.toml
 
 .PHONY: handoff

@@ -4,7 +4,7 @@
 # the rules of the main flow that build them (make gds, make eco).
 ANTENNA_THREADS ?= 4
 ANTENNA_DIR := build/antenna
-ANTENNA_BASE_GDS := build/lsu_fix/lsu.gds
+ANTENNA_BASE_GDS := $(SHIP_BUILD)/lsu.gds
 ANTENNA_ECO_GDS := build/lsu_eco/lsu.gds
 ANTENNA_GRADE_GDS := build/lsu_150/lsu.gds
 
@@ -26,4 +26,4 @@ antenna_strict: $(abspath $(ANTENNA_BASE_GDS) $(ANTENNA_ECO_GDS) $(ANTENNA_GRADE
 
 # A metal plate on one SRAM input net of the base GDS, which the strict deck must reject.
 antenna_cases: $(abspath $(ANTENNA_BASE_GDS))
-	tests/cases/antenna_plate.sh $(ANTENNA_BASE_GDS) $(TOP) build/lsu_fix/final.def $(ANTENNA_DIR)/cases $(ANTENNA_THREADS)
+	tests/cases/antenna_plate.sh $(ANTENNA_BASE_GDS) $(TOP) $(SHIP_BUILD)/final.def $(ANTENNA_DIR)/cases $(ANTENNA_THREADS)

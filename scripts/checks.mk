@@ -12,7 +12,7 @@ scan_shift: $(BUILD)/6_scan_stitch.odb
 reset_x: reset_x_rtl reset_x_netlist
 
 reset_x_rtl:
-	scripts/reset_x.sh rtl rtl/lsu.f $(CHECKS)/reset_x_rtl
+	scripts/reset_x.sh rtl $(RTL_LIST) $(CHECKS)/reset_x_rtl
 
 reset_x_netlist: $(BUILD)/synth.v
 	scripts/reset_x.sh netlist $(BUILD)/synth.v $(CHECKS)/reset_x_netlist

@@ -1,12 +1,11 @@
 include = "signoff/lsu.limits.toml"
 design = "design.json"
 
-# Release 1.2 ships the base as the functional ECO on its release 1.1 layout. files.synth is the synthesis of the
-# 1.2 RTL, which the equivalence check compares with the changed layout.
+# Since release 1.4 the base ships its own layout of its 1.2 RTL with the 1.4 patches, made from synthesis.
 [files]
-synth = "build/lsu_fix/synth.v"
-def = "build/lsu_fix/final.def"
-gds = "build/lsu_fix/lsu.gds"
+synth = "build/lsu_base/synth.v"
+def = "build/lsu_base/final.def"
+gds = "build/lsu_base/lsu.gds"
 
 [[mode]]
 name = "func"
@@ -24,11 +23,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[rebuilt]]
 committed = "doc/pins_base.csv"
-built = "build/lsu_fix/handoff/lsu_pins.csv"
-
-[[rebuilt]]
-committed = "fix/changed_instances.txt"
-built = "build/lsu_fix/changed_instances.txt"
+built = "build/lsu_base/handoff/lsu_pins.csv"
 
 [[allow]]
 what = "constant_output"
@@ -78,13 +73,20 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers so that the tester drives each domain's reset from its port"
 
+# Goals of release 1.4: the grade's 1.3 energy a cycle at 137 MHz (67.2 mW x 137/150), and release 1.2's cell area
+# and cell count.
+[[goal]]
+figure = "power_mw"
+max = 61.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1265180
+
+[[goal]]
+figure = "synth_cells"
+max = 52655
+
 [[goal]]
 figure = "bench_full_read_rate_pct"
 min = 99.0
-
-# The functional ECO keeps every register, clock gate, clock buffer, macro, pin and the outline of the release 1.1
-# layout; only logic cells and buffers are added. Logic is left out of keep, because the change is a change of logic.
-[frozen]
-start = "build/lsu/final.def"
-keep = ["ports", "clock_tree", "pins", "outline"]
-reason = "release 1.2 changes the read tracker's allocation logic by a functional ECO on the routed release 1.1 layout"

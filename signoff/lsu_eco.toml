@@ -3,7 +3,7 @@ design = "design.json"
 
 # Paths of the two revisions, so that a copy of either can be judged in place.
 [vars]
-base = "build/lsu_fix"
+base = "build/lsu_base"
 eco = "build/lsu_eco"
 
 [files]
@@ -89,6 +89,19 @@ start = "$base/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["axi_r*", "axi_b*"]
 reason = "the R and B pins move from the south edge to the east edge, where the bus bridge will sit"
+
+# Goals of release 1.4, as the base's.
+[[goal]]
+figure = "power_mw"
+max = 61.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1265180
+
+[[goal]]
+figure = "synth_cells"
+max = 52655
 
 [[goal]]
 figure = "bench_full_read_rate_pct"
