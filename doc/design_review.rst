@@ -470,9 +470,11 @@ check fail. The reader ran nothing on the whole unit, no timing and no layout.
      - Base, in the released RTL: ``rdec = {15'd0, r_free} << r_id`` is X when ``r_id`` is X, though ``r_free``
        is 0, so a four-state simulation with X on an idle ``axi_rid`` loses count updates. Silicon is not affected.
      - minor
-     - Open: ``rdec = {16{r_free}} & (16'd1 << r_id)``, as the grade has it. It changes no two-state behaviour and
-       is left for a later change.
-     - tracker simulation with X on idle IDs
+     - Release 1.4: ``rdec = {16{r_free}} & (16'd1 << r_id)`` and, since the tracker simulation lost write counts
+       in the same way with an unknown idle ``axi_bid``, ``wdec = {16{b_hit}} & (16'd1 << b_id)``
+       (``base/rtl/03_id_decode_valid.patch``, proven equal in two states to the tracker before it).
+     - ``make tracker_x``: the 1.4 RTL passes with both IDs unknown while idle; the 1.2 RTL fails
+       (``make tracker_x_cases``), and so did the 1.4 RTL with ``rdec`` alone.
    * - F12
      - No flop is added by either patch; the grade's lowest free entry resets to 0, the lowest free entry of an
        empty tracker.
@@ -580,7 +582,7 @@ power, timing, scan insertion or project testbench.
      - severity
      - fix
      - covered by
-   * - R1
+   * - SW1
      - A shadow write reaches the core in cycle n while an apply waits; the apply's copy comes at edge n+1. Before
        the patch the copy took the write, with the patch it took the old value, so the active table and the
        region lookups differed until the next apply.
@@ -588,55 +590,55 @@ power, timing, scan insertion or project testbench.
      - The copy and the match bits' next table read the shadow with the write that lands at that edge merged in.
      - The reviewer's state miter with the merged copy: PASS by induction. The shipped patch carries the merged
        copy; ``grade/recovery/proof_shadow_write`` proves it against the RTL before it.
-   * - R2
+   * - SW2
      - The patch adds state, so the grade's text that later patches change only logic between the same registers
        no longer holds, and a combinational equivalence cannot prove it.
      - moderate
      - List it in the specification with its reason and prove it sequentially.
      - Specification, section *150 MHz grade*; the sequential proof above.
-   * - R3
+   * - SW3
      - A later configuration access in cycle n+1.
      - none
      - none
      - Proof on the handshake that ``cfg_req`` is never high in two cycles in a row (a copy without
        ``~core_start`` fails it); state miter with read-back at every request: PASS.
-   * - R4
+   * - SW4
      - A copy at the write's own request edge.
      - none
      - none
      - State miter: PASS.
-   * - R5
+   * - SW5
      - Region lookup and match bits read only the active table and the match flops, which load from the same next
        table as the copy.
      - none
-     - see R1
+     - see SW1
      - Reading; bounded run of the outputs.
-   * - R6
+   * - SW6
      - Core reset while the registered write is pending.
      - none
      - none
      - State miter with reset free in every step: PASS.
-   * - R7
+   * - SW7
      - Fabric reset in mid-handshake.
      - none
      - none
      - Reading; the request-spacing proof with both resets free.
-   * - R8
+   * - SW8
      - AHB wait states, acknowledge and read data.
      - none
      - none
      - Reading of the patch; miter outputs.
-   * - R9
+   * - SW9
      - The 39 new flops join the core scan chains and move the chain figures slightly.
      - minor
      - Refresh the figures at the next synthesis.
      - Scan stitching of the grade's layout and its scan-shift check at the release run.
-   * - R10
+   * - SW10
      - Index, field and data registers of the pending write are clocked every cycle.
      - minor
      - Load them only on a configuration request.
      - Done in the shipped patch; synthesis gates them.
-   * - R11
+   * - SW11
      - The stated cause, that synthesis counts the handshake's held words as untimed, is not visible in the
        constraints, whose exceptions end at the held registers' D pins.
      - minor
@@ -644,3 +646,95 @@ power, timing, scan insertion or project testbench.
      - Synthesis of the grade's RTL: 978 bits kept off clock gates for a late or untimed enable, of them the
        960 shadow bits. A scratch copy of the constraints without the held-word exceptions gave 0 such
        bits, and the registered write 18.
+
+Review of the 1.4 plan
+----------------------
+
+The plan for release 1.4, which lays the base and the ECO revision out again from the 1.2 RTL with the grade's power
+recovery, was read by one reviewer with the requirements, the whole plan and the project's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The pin-move script aims each east pin at the mean height of the registers behind it. A base placed again
+       from a new synthesis puts the R and B port registers elsewhere, so the ECO revision's pins, already given
+       to the top level, move and no longer match the committed pin file.
+     - serious
+     - The base takes every pin from ``doc/pins_base.csv`` and the ECO revision its moved pins from
+       ``doc/pins_eco.csv``. The ECO revision meets its budgets and the 3 % limit from those places.
+     - Sign-off's rebuilt pin files on both revisions (``[[rebuilt]]``), in the sign-off runs of release 1.4.
+   * - Q2
+     - The grade builds from ``rtl/``, its patches, the shared synthesis script and ``flow/`` with its hooks. An
+       F11 change in ``rtl/`` stops the grade's build, since the grade's ID patch deletes the ``rdec`` line. A base
+       ROB change in ``rtl/`` can be undone silently as a reversed patch, and recovery in ``flow/final.tcl`` would
+       run twice in the grade.
+     - serious
+     - ``rtl/`` and ``flow/`` stay as released. The 1.4 changes are patches in ``base/rtl`` after the 1.2 patch,
+       and the base's synthesis effort, repair settings and recovery live in files that only the base reads.
+     - ``make grade_def`` in ``make signoff``: the grade's final DEF against run r7's SHA-256, with a changed sum
+       that must be rejected.
+   * - Q3
+     - The four-state reset check drives no traffic and passes on the 1.2 RTL, so it cannot show F11.
+     - moderate
+     - A four-state tracker simulation with unknown idle ``axi_rid`` and ``axi_bid``, reads and writes allocated
+       in those cycles, and busy counts compared every cycle.
+     - ``make tracker_x`` on the 1.4 RTL, and ``make tracker_x_cases``, in which the 1.2 RTL must fail.
+   * - Q4
+     - The area ceiling of 1.265 mm² lies 180 µm² below release 1.2's recorded 1,265,180 µm², so the released
+       layout would miss its own bar.
+     - minor
+     - The goal is 1,265,180 µm².
+     - ``cell_area_um2`` goal in ``signoff/lsu.toml`` and ``signoff/lsu_eco.toml``.
+
+The same review noted that the grade's run r7 was taken over r6 for the cell goal, though r7 has 0.167 ns less setup
+slack, 12,000 µm² more cell area and 0.07 m more wire. The 1.4 plan therefore states its pick rule before several
+builds run and weighs power, area and setup on the layout (*Implementation of the 137 MHz revisions, release 1.4*,
+section *Choosing among synthesis seeds*), and the grade's run record says plainly what r7 gave up.
+
+The base's shadow-write patch of release 1.4 (``base/rtl/02_shadow_write_register.patch``) adds registers and leaves
+out the grade's hunk for the match bits' next table, which the base does not have, so it was reviewed by a reader
+who had no part in it and had only the requirements, the specification and the patch. The reader ran a k-induction
+miter of the RTL before and after the patch under the rule that no configuration request follows another in the next
+cycle, a proof of that rule on the handshake with both clocks and resets free, a bounded search of the crossing and
+both copies to 20 steps, random simulation of the configuration path with resets and applies steered onto the
+write's landing edge (12 seeds), a synthesis at medium effort and static timing of the new paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - case or point checked
+     - severity
+     - fix
+     - covered by
+   * - BW1
+     - A read of the shadow table in the cycle after a write would return the old value. It is correct only
+       because the handshake never starts two requests in consecutive core cycles, which the patch states in a
+       comment alone.
+     - minor
+     - Prove the rule with the patch and state it in the specification.
+     - ``base/proof/shadow_write``: the rule by induction (a handshake without its start term fails it);
+       specification, section *Base revision, release 1.4*.
+   * - BW2
+     - The locked testbench never applies at the edge where a delayed write lands, so a copy without the merge
+       passes the bench.
+     - minor
+     - Keep a sequential proof whose failing case is the unmerged copy in the release target.
+     - ``make base_proofs`` in ``make signoff``: the copy without the merged write fails the miter.
+   * - BW3
+     - Ordinary operation, back-to-back requests, an apply at the write's request edge and at its landing edge,
+       field 3, core and fabric resets alone and together in mid-handshake, the unreset index, field and data
+       registers, scan shift (by reading) and the constraints: the new registers load from core-side flops that
+       are stable at the request edge, so every new path is an ordinary timed core path.
+     - none
+     - none
+     - The reviewer's miter and simulation; synthesis put all 960 shadow bits on clock gates (0 before), and the
+       new paths met setup by 4.80 ns or more.

@@ -27,7 +27,7 @@ Changes
   resolved late; the ROB's slot flags are written in groups of eight under one enable; and the shadow table is
   written one cycle later from registers, with the pending write merged into an apply copy of that cycle
   (*Load-store unit specification*, section *150 MHz grade*). Each recovery patch has a proof that a broken copy
-  fails, and the shadow-write patch was reviewed (*Design review*, rows R1 to R11).
+  fails, and the shadow-write patch was reviewed (*Design review*, rows SW1 to SW11).
 - The grade's layout is made from synthesis (``make grade_final``): synthesis at high effort in four builds from
   different seeds, the next pointers' clocks 0.30 ns later than the balanced tree, the R port and skid registers'
   clock gates moved up the tree, and power recovery on the routed layout with the SRAM input repeaters kept and hold

@@ -594,6 +594,20 @@ Changes after the freeze:
      - review finding O1: a full read tracker stalled a read for one cycle when an entry freed, so
        32 entries sustained one read a cycle only up to a 31-cycle round trip, against the rule of
        *Model checking*
+   * - release 1.4: the ROB's valid, fault and last flags load by groups of eight slots, each group
+       under one enable (the grade's release 1.3 patch, unchanged)
+     - the base's per-instance power report on the workload (release 1.2 layout and the layout of the
+       1.2 RTL from synthesis): the 768 flags had no clock gate and drew 5.5 to 5.9 uW each
+   * - release 1.4: a region table write reaches the shadow table one cycle after its request, from
+       registers that load on a request, and an apply at that edge copies the shadow with the write
+       merged in (the grade's release 1.3 patch without its hunk for the match bits' next table)
+     - the same report: the 960 shadow bits had no clock gate, because their enable was decoded from
+       the handshake's held words; review finding SW1 gave the merged copy
+   * - release 1.4: the tracker's freed-ID decodes are enabled ahead of the shift,
+       ``rdec = {16{r_free}} & (16'd1 << r_id)`` and ``wdec = {16{b_hit}} & (16'd1 << b_id)``
+     - review finding F11: an unknown idle ``axi_rid`` made ``rdec`` unknown in four-state
+       simulation and lost count updates; the tracker simulation of review finding Q3 showed the
+       same on the write side with an unknown idle ``axi_bid``
 
 150 MHz grade
 -------------
@@ -676,7 +690,7 @@ ROB's registers. The shadow-write patch has a sequential proof of its own.
        request. A copy to the active table at that edge, and the match bits' next table, take the shadow with that
        write merged in.
      - Synthesis kept the 960 shadow bits off clock gates, because their enable was decoded from the handshake's
-       held words. Review finding R1 gave the merged copy.
+       held words. Review finding SW1 gave the merged copy.
 
 Release 1.3 ships the grade's 1.2 RTL (the patches above up to the release 1.2 ones) with the three release 1.3
 patches, laid out from synthesis (run record *Implementation of the 150 MHz grade, release 1.3*). It passes the 1.2
@@ -710,3 +724,15 @@ of 20 of the control logic, release run of 1.3).
      - Sweep an apply across the edge at which an operation enters the empty buffer, with a table
        that changes the operation's region. An operation that enters at the copy edge issues after
        it and must follow the new table.
+
+Base revision, release 1.4
+--------------------------
+
+Release 1.4 lays the base's 1.2 RTL with the three release 1.4 patches above out again from synthesis (run record
+*Implementation of the 137 MHz revisions, release 1.4*). Pins keep the places of release 1.2, and the ECO revision's
+pin move starts from this layout with its pins at the same places. No port, cycle count or rate changes.
+
+The shadow write of release 1.4 relies on one rule of the configuration handshake: the core side never starts a
+configuration request in the cycle after the one that started the last. A read of the shadow table therefore never
+comes in the cycle in which a write is still on its way to it, and an apply in that cycle takes the merged copy.
+The base's proof of the patch proves the rule with both clocks and resets free.
