@@ -303,6 +303,56 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 1,265,200 / 1,265,200 / 1,430,400 um2 of cells
      - *Release run of 1.3*
+   * - base 1.4 reference (ref): the 1.2 RTL from synthesis, the base's flow unchanged, pins from the pin file
+     - 52,655 cells
+     - sign-off slack, clocks, power, size, placement and routing
+     - +0.125 ns (sign-off)
+     - 0
+     - +0.086 ns
+     - not read
+     - 0
+     - 1,301,800 um2 of cells
+     - *Implementation of the 137 MHz revisions, release 1.4*
+   * - base 1.4 r1: ref at high synthesis effort
+     - 48,007 cells
+     - as ref
+     - +0.151 ns (sign-off)
+     - 0
+     - +0.105 ns
+     - not read
+     - 0
+     - 1,247,600 um2 of cells
+     - *Implementation of the 137 MHz revisions, release 1.4*
+   * - base 1.4 r2 and p2: r1 with the three RTL patches, p2 also with power recovery
+     - 48,555 cells
+     - as ref
+     - -0.083 / -0.088 ns (sign-off)
+     - not read
+     - +0.099 ns
+     - not read
+     - 0
+     - 1,256,600 um2 of cells
+     - *Implementation of the 137 MHz revisions, release 1.4*
+   * - base 1.4 r3 and p3 (seed 0, kept): r2 with repair at high effort, p3 also with power recovery
+     - 48,555 cells
+     - as ref; ECO revision from p3 also frozen
+     - +0.058 / +0.057 ns (sign-off)
+     - 0
+     - +0.093 ns (ECO +0.086 ns)
+     - not read
+     - 0
+     - 1,257,200 um2 of cells
+     - *Implementation of the 137 MHz revisions, release 1.4*
+   * - base 1.4 seeds 1 to 3 of p3's flow
+     - 50,110 / 49,571 / 49,207 cells
+     - as ref
+     - +0.326 / -0.036 / +0.052 ns (sign-off)
+     - not read
+     - +0.110 / +0.098 / +0.102 ns
+     - not read
+     - 0
+     - 1,294,200 / 1,300,700 / 1,289,300 um2 of cells
+     - *Implementation of the 137 MHz revisions, release 1.4*
 
 The release runs of 1.2 and 1.3 rebuilt the layouts of the fx9 row with identical DEF files, the release run of 1.3
 rebuilt r7's with an identical DEF file, and the record of 1.2 gives its stage

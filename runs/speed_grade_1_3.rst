@@ -246,7 +246,9 @@ What each step did:
 - Synthesis at high effort (r1) builds at medium and high and keeps the better by its estimate. It gave 7,712 fewer
   cells at the same estimated slack and 1.0 mW less. In release 1.1 the same change was judged by its worst slack
   alone, which moved by the spread of placement, and was not kept. Four builds from different seeds (r7) took
-  another 1,718 cells off r6, and the clock stayed met.
+  another 1,718 cells off r6, and the clock stayed met. r7 was taken over r6 for the cell goal alone: it has
+  0.167 ns less setup slack (+0.086 against +0.253 ns), 12,000 um2 more cell area (1.430 against 1.418 mm2) and
+  0.07 m more wire (7.04 against 6.97 m), and 0.37 mW less power.
 - Power recovery (p1) gives the setup slack beyond the routed margin of 0.20 ns to smaller cells on the extracted
   layout, keeps every repeater in front of an SRAM input fixed (1,058 to 1,313 cells), repairs hold at the fast
   corner of both modes and routes the changed nets again. It resized 6,772 cells, 6,537 of them down, for 0.6 mW
@@ -262,13 +264,13 @@ What each step did:
 - The shadow table (r5) was written under an enable decoded from the configuration handshake's held words, which
   synthesis keeps off clock gates as untimed. A scratch copy of the constraints without those exceptions gated all
   960 bits, which confirmed the cause. Writing the table one cycle later from registers gated them, for 8.1 mW. The
-  first form let an apply copy at that cycle miss the write (review finding R1), so the kept form merges the
+  first form let an apply copy at that cycle miss the write (review finding SW1), so the kept form merges the
   pending write into the copy, for about 1,000 cells.
 - The next pointers were not gated again (review finding P3): their enables still come out of the issue decision.
 
 Not kept: the first compare-once form (r2, r3), which missed the request inputs; r4 alone, whose clock check failed
 on one late-clock buffer that drove eight of the head flags' registers with a slew of 185 ps at the typical corner
-(150 ps allowed), a fault that the later runs did not show; r5, whose shadow write had the fault of review finding R1.
+(150 ps allowed), a fault that the later runs did not show; r5, whose shadow write had the fault of review finding SW1.
 
 Run r7 is the grade's layout of release 1.3. Against n3 it has 15.8 % fewer cells, 15.9 % less power, 0.6 % less
 cell area and 7.8 % less wire; against the release 1.1 layout that release 1.2 shipped (68,848 cells, 81.5 mW,
@@ -312,6 +314,10 @@ Open
   write is merged. Three signals of the miter's second copy are cut and asserted equal to the first copy's at every
   step, which is what let the induction close. A copy without the merged write, one with the index from the wrong
   address bits, and a handshake without its start term each fail it. A first bounded search of 12 cycles from reset
-  found the fault of review finding R1 on the first form of the patch.
-- The grade's ``--release`` run, the strict antenna deck on its GDS and ``make signoff`` from a clean checkout of a
-  release commit have not been run for release 1.3.
+  found the fault of review finding SW1 on the first form of the patch.
+- The grade's ``--release`` run, the strict antenna deck on its GDS and ``make signoff`` from a clean checkout of the
+  release commit were made after this record was written (run record *Release run of 1.3*): all passed, and the
+  grade's final DEF rebuilt byte for byte to r7's.
+- The ROB flag proof counted its broken copy as rejected when the solver stopped on the unread SEC-DED modules. The
+  proof now reads them, turns each SRAM into ports and counts a copy as unequal only when unproven cells are found;
+  the broken copy is rejected with 512 unproven cells and the patch proven with 13,100.
