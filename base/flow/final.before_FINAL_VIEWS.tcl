@@ -33,6 +33,9 @@ if {[info exists power_recovery_percent]} {
     global_route -start_incremental
     source $repair_hook
     repair_timing -recover_power $power_recovery_percent -setup_margin $routed_setup_margin
+    # The last repair met the issue loop by 0.015 ns on the extraction, and its hold buffers and new routes took three
+    # of its endpoints to -0.020 ns, so setup is repaired once more on the routed layout.
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin
     detailed_placement -max_displacement $detail_max_displacement
     global_route -end_incremental
