@@ -263,6 +263,18 @@ loop +0.340, -0.043 and +0.051 ns, freed-ID loop +0.277, -0.090 and +0.006 ns, f
 setup, but 29,000 um2 more cell area than the goal allows, so seed 0 is kept. Its synthesis rebuilt from the
 seeded script is the same netlist byte for byte as p3's.
 
+The closing repair
+------------------
+
+On p3's layout the hand-off SDC check and the path classes read three endpoints of the issue loop at -0.020 ns on
+our extraction (``u_tracker.rnext_valid[3]`` and two of its neighbours), where sign-off read +0.057 ns. The repair on
+the extraction before the final stage had met them by 0.015 ns, and its 397 hold buffers and new routes took that
+away. The base's final stage now repairs setup once more on the routed extraction, after power recovery and ahead of
+its hold repair (``base/flow/final.before_FINAL_VIEWS.tcl``). It resized 10 cells, and the classes read issue loop
++0.035 ns, freed-ID loop +0.511 ns, request inputs +0.676 ns and drain-copy read +0.724 ns. This closing step came
+after the seeds were compared and changes only the final stage of seed 0. The build of commit 250396b in
+``build/lsu_base`` is that layout, and its synthesis and every stage before the final one are p3's byte for byte.
+
 The ECO revision from the new base
 ----------------------------------
 
@@ -272,3 +284,78 @@ instance: 5 of 73,317 (limit 2,199), no clock buffer, gate or flop, no macro. Th
 leaves, since their paths met the ECO's budgets from those places. Sign-off on the ECO layout (slack, clocks,
 power, size, placement, routing, frozen): setup +0.057 ns, hold +0.086 ns, with ``axi_r*`` and ``axi_b*`` inputs at
 3.65 ns and ``wb_*`` outputs at 3.8 ns; the moved inputs have 1.63 ns of setup on our extraction.
+
+Sign-off
+--------
+
+The switch commit made the base's build (``build/lsu_base``) and the ECO revision's (``build/lsu_eco``) the shipped
+layouts. ``make base_final`` into ``build/lsu_base`` gave p3's synthesized netlist and final DEF byte for byte, and
+``make eco`` gave the same list of changed instances as the trial from p3; after the closing repair both were built
+again. The whole sign-off of both configurations then ran side by side on the layouts of commit 250396b, with
+``--record`` (56 and 57 minutes on eight threads), and gave SIGNOFF PASS on both: base 30 checks (frozen not
+applicable), ECO revision 31 checks, goals 10 of 10 each, DRC with the kit's extra rules 0 violations, LVS 11 of 11,
+0 antenna nets, IR drop 0.076 %, mutants 100 % and 100 %.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3344 s
+    PASS  goals        10 of 10 items passed, 0 s
+    figures: ... synth_cells=48555 ... cell_area_um2=1.2572e+06 wire_length_um=5.7781e+06 power_mw=53.182
+    period_ns=7.3 setup_slack_ns=0.1 hold_slack_ns=0.09301 ...
+    SIGNOFF PASS lsu: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS lsu_eco: 31 passed; not applicable: levels, faults, record
+
+Against release 1.2 (base; the ECO revision in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - 1.4
+     - change
+   * - ``synth_cells``
+     - 52,655
+     - 48,555
+     - -7.8 %
+   * - power on the workload (mW)
+     - 66.05 (66.1)
+     - 53.18 (53.18)
+     - -19.5 %
+   * - cell area (um2)
+     - 1,265,180
+     - 1,257,210
+     - -0.6 %
+   * - wire length (m)
+     - 6.03
+     - 5.78 (5.80)
+     - -4.2 %
+   * - setup at slow, sign-off (ns)
+     - +0.260 (+0.261)
+     - +0.100 (+0.100)
+     - -0.160
+   * - hold at fast, sign-off (ns)
+     - +0.087 (+0.087)
+     - +0.093 (+0.086)
+     - +0.006
+   * - skew, registers and SRAM clock pins (ns)
+     - 0.186
+     - 0.243
+     - +0.057
+   * - mean clock arrival at slow, sign-off (ns)
+     - 1.937
+     - 1.798
+     - -0.139
+
+The energy a cycle is 0.388 nJ at 7.30 ns, against 0.482 nJ in release 1.2 and the grade's 0.448 nJ at 6.67 ns. The
+flops draw 17.23 mW against 27.13 mW, the clock tree 14.59 against 16.60 mW and the rest of the logic 11.65 against
+12.61 mW. The path classes of the shipped layout against release 1.2 and ref are in *The closing repair* above: the
+issue loop has 0.383 ns less than release 1.2 and the freed-ID loop 0.325 ns more.
+
+Open
+----
+
+- The strict antenna deck on the 1.4 GDS and the release run of 1.4 (``make signoff`` from a clean checkout of the
+  release commit, then ``--release`` on all three configurations) are not recorded here.
+- Power recovery after routing gave nothing on these layouts (section *Steps*); the goals were met without it.
+- The closing repair was added after the seeds were compared, so seeds 1 to 3 were not laid out with it.

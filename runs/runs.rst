@@ -353,6 +353,17 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 1,294,200 / 1,300,700 / 1,289,300 um2 of cells
      - *Implementation of the 137 MHz revisions, release 1.4*
+   * - base and ECO revision of release 1.4 after the switch (p3 with the closing repair), whole sign-off with
+       ``--record``
+     - 48,555 cells
+     - whole sign-off (DRC with the kit's extra rules, LVS, antenna, IR)
+     - +0.100 / +0.100 ns (sign-off)
+     - 0
+     - +0.093 / +0.086 ns
+     - 0
+     - 0
+     - 1,257,200 um2 of cells
+     - *Implementation of the 137 MHz revisions, release 1.4*
 
 The release runs of 1.2 and 1.3 rebuilt the layouts of the fx9 row with identical DEF files, the release run of 1.3
 rebuilt r7's with an identical DEF file, and the record of 1.2 gives its stage

@@ -4,19 +4,19 @@ lsu,bench_fwd_load_cycles,5
 lsu,bench_read_beat_cycles,6
 lsu,bench_read_beat_rate_pct,100
 lsu,bench_store_rate_pct,100
-lsu,cell_area_um2,1.26518e+06
+lsu,cell_area_um2,1.25721e+06
 lsu,core_area_um2,3.27326e+06
 lsu,die_area_um2,3.37464e+06
 lsu,excepted_endpoints,316
 lsu,exceptions,20
-lsu,hold_slack_ns,0.086638
+lsu,hold_slack_ns,0.09301
 lsu,max_delays_ns,7.3
 lsu,period_ns,7.3
-lsu,power_mw,66.0518
-lsu,setup_slack_ns,0.260198
-lsu,synth_cells,52655
-lsu,timed_endpoints,47806
-lsu,wire_length_um,6.03212e+06
+lsu,power_mw,53.1821
+lsu,setup_slack_ns,0.100004
+lsu,synth_cells,48555
+lsu,timed_endpoints,48454
+lsu,wire_length_um,5.77814e+06
 lsu_150,bench_full_read_rate_pct,100
 lsu_150,bench_fwd_load_cycles,5
 lsu_150,bench_read_beat_cycles,6
@@ -40,16 +40,16 @@ lsu_eco,bench_fwd_load_cycles,5
 lsu_eco,bench_read_beat_cycles,6
 lsu_eco,bench_read_beat_rate_pct,100
 lsu_eco,bench_store_rate_pct,100
-lsu_eco,cell_area_um2,1.26518e+06
+lsu_eco,cell_area_um2,1.25721e+06
 lsu_eco,core_area_um2,3.27326e+06
 lsu_eco,die_area_um2,3.37464e+06
 lsu_eco,excepted_endpoints,316
 lsu_eco,exceptions,20
-lsu_eco,hold_slack_ns,0.086762
+lsu_eco,hold_slack_ns,0.086142
 lsu_eco,max_delays_ns,7.3
 lsu_eco,period_ns,7.3
-lsu_eco,power_mw,66.0525
-lsu_eco,setup_slack_ns,0.260624
-lsu_eco,synth_cells,52655
-lsu_eco,timed_endpoints,47806
-lsu_eco,wire_length_um,6.04872e+06
+lsu_eco,power_mw,53.1802
+lsu_eco,setup_slack_ns,0.100004
+lsu_eco,synth_cells,48555
+lsu_eco,timed_endpoints,48454
+lsu_eco,wire_length_um,5.79541e+06
