@@ -7,14 +7,14 @@ base revision and on the east edge in the ECO revision, which serves the top lev
 Ports and their behaviour are given in the interface document (*Interface of the load-store unit*), and the floorplan
 and clocking in the specification (*Load-store unit specification*, Floorplan and Clocking).
 
-Each revision's views are in the ``handoff`` folder of its build (``build/lsu`` and ``build/lsu_eco``), made by
-``make handoff`` after ``make gds`` and ``make eco``. We measured the figures below on the base layout of commit
-2e97349, whose views are in ``build/lsu/handoff``, and on the ECO layout made from it, unless a figure names another
-run. The release runs of release 1.0 and 1.0.1 rebuilt both layouts from a clean checkout with DEF files identical
-to these, so the figures hold for both releases. Since 2e97349 the layouts have not changed. Release 1.0 marked the
-abstract's clock pins as clocks and added the view check. Release 1.0.1 adds hand-off SDCs that name their reference
-registers, timing views of the shift mode, and checks of the abstract in a top of its own and of antennas into the
-SRAMs.
+Each revision's views are in the ``handoff`` folder of its build (``build/lsu_base`` and ``build/lsu_eco``), made by
+``make handoff`` after ``make base_gds`` and ``make eco``. Release 1.4 lays both revisions out again from the base's
+1.2 RTL with the three 1.4 patches (run record *Implementation of the 137 MHz revisions, release 1.4*), with every pin
+at its place of release 1.0 and the same outline, macros, grid and port budgets. We measured the figures below on the
+layouts of commit 250396b in ``build/lsu_base`` and ``build/lsu_eco``, unless a figure names another run. Release 1.0
+marked the abstract's clock pins as clocks and added the view check. Release 1.0.1 added hand-off SDCs that name their
+reference registers, timing views of the shift mode, and checks of the abstract in a top of its own and of antennas
+into the SRAMs.
 
 Outline and pins
 ----------------
@@ -154,17 +154,17 @@ where the committed constraints pick the register nearest the mean clock arrival
      - ``clk_core``, ECO
      - ``clk_fabric``, both
    * - slow
-     - ``u_axi_port.w_out[16]$_DFFE_PP_/CLK``
-     - ``u_tracker.g_read[5].info_r[0]$_DFFE_PP_/CLK``
-     - ``u_ahb_slave.ahb_hrdata[13]$_DFFE_PP_/CLK``
+     - ``u_req_port.entry1[16]$_DFFE_PP_/CLK``
+     - ``u_region_table.shadow_limit[144]$_DFFE_PP0P_/CLK``
+     - ``u_cfg_cdc.fabric_wdata[2]$_DFFE_PP_/CLK``
    * - typical
-     - ``u_tracker.g_read[21].block_r[5]$_DFFE_PP_/CLK``
-     - ``u_cfg_regs.counts[84]$_DFFE_PP0P_/CLK``
-     - ``u_ahb_slave.ahb_hrdata[23]$_DFFE_PP_/CLK``
+     - ``u_rob.head[1][5]$_DFFE_PP0P_/CLK``
+     - ``u_tracker.rtail_ptr[37]$_DFFE_PP0P_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[2]$_DFFE_PP_/CLK``
    * - fast
-     - ``u_sb_tags.g_entry[16].g_used.mask_r[15]$_DFFE_PP_/CLK``
-     - ``u_tracker.g_read[5].slot_r[5]$_DFFE_PP_/CLK``
-     - ``u_ahb_slave.ahb_hrdata[29]$_DFFE_PP_/CLK``
+     - ``u_region_table.active_limit[331]$_DFFE_PP0P_/CLK``
+     - ``u_tracker.rtail_ptr[37]$_DFFE_PP0P_/CLK``
+     - ``u_ahb_slave.ahb_hrdata[9]$_DFFE_PP_/CLK``
 
 Each register's clock arrives within 0.3 ps of its clock's mean at its corner, and the SDC states both figures above
 the line that names it. Sign-off extracts the layout afresh and chose other ``clk_core`` registers in the release run
@@ -186,17 +186,17 @@ follows.
      - hold, base and ECO (ns)
      - shift setup (ns)
    * - slow
-     - +0.335, +0.338
-     - +0.317, +0.321
-     - +5.873
+     - +0.035, +0.035
+     - +0.262, +0.262
+     - +5.288
    * - typical
-     - +2.112, +2.111
-     - +0.174, +0.175
-     - +6.457
+     - +2.005, +2.031
+     - +0.161, +0.161
+     - +6.119
    * - fast
-     - +2.662, +2.662
-     - +0.087, +0.087
-     - +6.777
+     - +2.504, +2.523
+     - +0.094, +0.086
+     - +6.582
 
 Shift hold equals functional hold at each corner. ``make handoff_sdc_cases`` shows the check rejecting the committed
 constraints (which source the script), a copy with a reference register that does not exist, and a copy whose crossing
@@ -205,7 +205,7 @@ matches nothing.
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-We measured the clock arrival at every register clock pin (9,374 on ``clk_core`` and 86 on ``clk_fabric``, without
+We measured the clock arrival at every register clock pin (9,413 on ``clk_core`` and 86 on ``clk_fabric``, without
 clock gates and SRAMs), at each corner with that corner's SPEF, using ``scripts/insertion_delay.tcl`` (run as
 ``$(PLACE_ROUTE) scripts/insertion_delay.tcl`` with ``FLOW_BUILD`` naming the build folder). Each arrival is the
 midpoint of its early and late value, so that the 5 % derates cancel, which is the figure that the budgets count from.
@@ -223,61 +223,62 @@ driving cell, as the timing views are written.
      - range (ns)
    * - ``clk_core``
      - slow
-     - 1.938
-     - 1.852 to 2.036
-     - 1.874
-     - 1.789 to 1.972
+     - 1.805
+     - 1.717 to 1.966
+     - 1.750
+     - 1.663 to 1.912
    * - ``clk_core``
      - typical
-     - 1.268
-     - 1.213 to 1.328
-     - 1.230
-     - 1.176 to 1.291
+     - 1.173
+     - 1.116 to 1.275
+     - 1.141
+     - 1.084 to 1.242
    * - ``clk_core``
      - fast
-     - 0.880
-     - 0.847 to 0.915
-     - 0.858
-     - 0.825 to 0.894
+     - 0.813
+     - 0.761 to 0.876
+     - 0.793
+     - 0.741 to 0.857
    * - ``clk_fabric``
      - slow
-     - 0.631
-     - 0.619 to 0.654
-     - 0.484
-     - 0.471 to 0.507
+     - 0.378
+     - 0.368 to 0.407
+     - 0.245
+     - 0.234 to 0.285
    * - ``clk_fabric``
      - typical
-     - 0.392
-     - 0.384 to 0.406
-     - 0.310
-     - 0.302 to 0.324
+     - 0.243
+     - 0.233 to 0.259
+     - 0.162
+     - 0.151 to 0.185
    * - ``clk_fabric``
      - fast
-     - 0.252
-     - 0.248 to 0.259
-     - 0.210
-     - 0.205 to 0.217
+     - 0.163
+     - 0.154 to 0.171
+     - 0.116
+     - 0.106 to 0.127
 
-These are the figures of the release 1.2 base. Its clock tree is release 1.1's, cell for cell and wire for wire, but
-the functional ECO's new cells and wires beside the clock wires add coupling, and the ``clk_core`` means are 10 to 16
-ps later than release 1.1's (1.922, 1.258 and 0.873 ns). The ECO layout's ``clk_core`` arrivals are within 1 ps of
-the base's (means 1.938, 1.268 and 0.881 ns with ``sg13g2_buf_4``). Its ``clk_fabric`` figures are the base's.
+These are the figures of the release 1.4 base, whose clock tree was built anew. Its ``clk_core`` means are 133, 95
+and 67 ps earlier than release 1.2's (1.938, 1.268 and 0.880 ns), and its ``clk_fabric`` means 253, 149 and 89 ps
+earlier. The ECO layout's arrivals are within 0.1 ps of the base's (``clk_core`` means 1.805, 1.174 and 0.813 ns with
+``sg13g2_buf_4``).
 
-Sign-off's clocks check on the release 1.2 base reports mean arrivals of 1.937, 1.267 and 0.880 ns on ``clk_core``
-and 0.629, 0.391 and 0.252 ns on ``clk_fabric`` (slow, typical, fast). It puts every register on a port path within
-0.086 ns (``clk_core``) and 0.023 ns (``clk_fabric``) of the mean at the slow corner in functional mode.
+Sign-off's clocks check on the release 1.4 base (record run of commit 250396b) reports mean arrivals of 1.798, 1.170
+and 0.811 ns on ``clk_core`` and 0.375, 0.241 and 0.163 ns on ``clk_fabric`` (slow, typical, fast). It puts every
+register on a port path within 0.082 ns (``clk_core``, 680 registers) and 0.028 ns (``clk_fabric``, 80 registers) of
+the mean at the slow corner in functional mode, and the ECO layout within the same figures.
 
 The top must balance its tree to the mean arrival as its own driver and slew at the clock port give it. The figures
 with ``sg13g2_buf_4`` are those that the budgets were signed off with. A sharper edge at the port makes every arrival
-earlier, by about 63 ps on ``clk_core`` and 147 ps on ``clk_fabric`` at the slow corner, because each port drives its
+earlier, by about 55 ps on ``clk_core`` and 133 ps on ``clk_fabric`` at the slow corner, because each port drives its
 root buffer through 23 fF (``clk_core``) and 70 fF (``clk_fabric``) of wire and pin. The views' clock tree path arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and latest register arrival against the slew at
 the port, and at zero slew equal the ideal-edge ranges above.
 
 This answers case S4 of the second review (*Design review*, Second review). With ``clk_core`` balanced to the mean, the
 insertion delay does not use up the writeback output budget. In the slow view the latest ``wb_*`` output
-(``wb_store_error``) leaves the port 3.250 ns after an ideal clock edge at the port, which is 1.391 ns after the mean
-arrival of 1.859 ns, against the 3.5 ns that 3.8 ns of output delay leaves of the 7.30 ns period.
+(``wb_store_error``) leaves the port 3.674 ns after an ideal clock edge at the port, which is 1.924 ns after the mean
+arrival of 1.750 ns, against the 3.5 ns that 3.8 ns of output delay leaves of the 7.30 ns period.
 
 The 150 MHz grade
 ~~~~~~~~~~~~~~~~~
@@ -374,8 +375,8 @@ block keeps one read a cycle on AR with 32 reads outstanding (``full_read_rate_p
 ``workload,full_reads``, against 97.0 % for release 1.1). A read whose entry frees and that takes the same ID as the
 freed read leaves AR in the same order as before; the R beats of an ID still return to the reads of that ID in
 issue order. Nothing else at the ports changes. The base and the ECO revision carry the change from release 1.2
-on, and their hand-off views are made from the changed layouts (the base's in ``build/lsu_fix/handoff``); outline,
-pins, port budgets and the clock tree are those of release 1.1. The 150 MHz grade carries it from release 1.3, in
+on, since release 1.4 in layouts made from synthesis (``build/lsu_base/handoff``, ``build/lsu_eco/handoff``); outline,
+pins and port budgets are those of release 1.1, and the clock tree was built anew to the same limits. The 150 MHz grade carries it from release 1.3, in
 its own layout; release 1.2 shipped the grade's release 1.1 layout and views, in which a read still waits one cycle
 after an entry frees with all 32 read entries valid.
 
@@ -398,9 +399,9 @@ Clocks, resets and test
 The constraints carry 0.22 ns of setup and 0.05 ns of hold uncertainty and 5 % early and late derates on cells and
 nets. The two clocks meet only in the configuration handshake and the reset status inside the block, so the top needs
 no timing relation between them. ``clk_core`` must keep its insertion delay within 3.0 ns and its skew within 0.6 ns
-over registers and SRAM clock pins at every corner. Our clock report on the release 1.2 base layout gives an
-insertion delay of 2.137 ns with 0.184 ns of skew at the slow corner, 1.395 and 0.115 ns at typical, and 0.961 and
-0.069 ns at fast. On the ECO layout it gives 2.138, 1.395 and 0.961 ns with the same skews.
+over registers and SRAM clock pins at every corner. Our clock report on the release 1.4 base layout gives an
+insertion delay of 2.065 ns with 0.249 ns of skew at the slow corner, 1.339 and 0.159 ns at typical, and 0.920 and
+0.116 ns at fast, and the same on the ECO layout (commit 250396b).
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +515,9 @@ at the fast corner, so the top must derate the views' delay arcs. The port paths
 clock crossings, which the views leave out, since the wrapper has none and still agrees. ``make view_cases`` reads the
 slow view at the fast corner, which the check rejects (setup 2.42 ns worse and hold 2.05 ns better at ``axi_rready``).
 
-The figures of the base views at zero slews and the smallest load of each table are as follows. A setup figure is how
-long before the clock edge at the port the data must arrive (a negative figure lets it come after the edge), a hold
-figure how long after the edge it must stay, and an output figure when the data leaves after the edge.
+The figures of the release 1.4 base views at zero slews and the smallest load of each table are as follows. A setup
+figure is how long before the clock edge at the port the data must arrive (a negative figure lets it come after the
+edge), a hold figure how long after the edge it must stay, and an output figure when the data leaves after the edge.
 
 .. list-table::
    :header-rows: 1
@@ -527,44 +528,43 @@ figure how long after the edge it must stay, and an output figure when the data 
      - output, latest at slow (ns)
      - output, earliest at fast (ns)
    * - ``req_*``
-     - 1.404 (``req_addr[4]``)
-     - 0.678 (``req_addr[22]``)
-     - 2.475 (``req_ready``)
-     - 1.073 (``req_ready``)
+     - 1.545 (``req_addr[14]``)
+     - 0.616 (``req_rlist[3]``)
+     - 2.623 (``req_ready``)
+     - 1.104 (``req_ready``)
    * - ``wb_*``
      -
      -
-     - 3.250 (``wb_store_error``)
-     - 1.060 (``wb_data0[31]``)
+     - 3.674 (``wb_store_error``)
+     - 1.057 (``wb_rd1[2]``)
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - 0.063 (``axi_wready``)
-     - 0.595 (``axi_awready``)
+     - 0.222 (``axi_awready``)
+     - 0.503 (``axi_awready``)
      -
      -
    * - ``axi_r*``, ``axi_b*`` inputs
-     - -0.376 (``axi_rdata[18]``)
-     - 0.690 (``axi_bvalid``)
+     - -0.313 (``axi_rdata[23]``)
+     - 0.661 (``axi_rdata[40]``)
      -
      -
    * - AXI outputs
      -
      -
-     - 3.881 (``axi_rready``)
-     - 1.057 (``axi_awlen[6]``)
+     - 3.615 (``axi_awvalid``)
+     - 1.065 (``axi_wstrb[6]``)
    * - ``ahb_*``
-     - 2.143 (``ahb_hready``)
-     - 0.017 (``ahb_hwdata[31]``)
-     - 1.558 (``ahb_hreadyout``)
-     - 0.430 (``ahb_hresp``)
+     - 2.487 (``ahb_haddr[5]``)
+     - -0.064 (``ahb_haddr[10]``)
+     - 0.897 (``ahb_hrdata[3]``)
+     - 0.314 (``ahb_hrdata[24]``)
 
-For example, ``req_valid`` must be held 0.532 ns after the ``clk_core`` edge at the port at the fast corner. Every input
-hold figure lies below its clock's fast mean arrival at an ideal edge (0.851 ns on ``clk_core``, 0.210 ns on
+For example, ``req_valid`` must be held 0.451 ns after the ``clk_core`` edge at the port at the fast corner. Every input
+hold figure lies below its clock's fast mean arrival at an ideal edge (0.793 ns on ``clk_core``, 0.116 ns on
 ``clk_fabric``), so a top that launches at that mean meets them with the budgets' minimum delay of 0 ns. The largest
-are those of ``scan_in[0]`` (0.694 ns) and the R and B inputs (0.690 ns).
+are those of the R and B inputs (0.661 ns).
 
-The ECO views differ from the base's in the R and B arcs and in those W channel arcs whose wires ran beside the old R
-and B wires or now run beside the new ones, since the extraction counts that coupling. The main changes at the slow
-corner are these.
+The ECO views differ from the base's in the R and B arcs and in those arcs whose wires ran beside the old R and B wires
+or now run beside the new ones, since the extraction counts that coupling. The changes at the slow corner are these.
 
 .. list-table::
    :header-rows: 1
@@ -573,24 +573,19 @@ corner are these.
      - base (ns)
      - ECO (ns)
    * - ``axi_rready`` output
-     - 3.881
-     - 3.938
+     - 3.582
+     - 3.670
    * - ``axi_bready`` output
-     - 3.230
-     - 2.901
-   * - ``axi_wvalid`` output
-     - 3.506
-     - 3.433
-   * - ``axi_r*``, ``axi_b*`` input setup (``axi_rdata[18]``)
-     - -0.376
-     - -0.343
-   * - ``axi_wready`` input setup
-     - 0.063
-     - 0.033
+     - 2.662
+     - 2.549
+   * - ``axi_r*``, ``axi_b*`` input setup, worst
+     - -0.313 (``axi_rdata[23]``)
+     - -0.284 (``axi_rdata[24]``)
+   * - R and B input hold at fast, worst
+     - 0.661
+     - 0.658
 
-Among the other W channel outputs ``axi_wstrb[3]`` leaves 0.107 ns earlier and ``axi_wdata[35]`` 0.026 ns later. All
-other arcs move by at most 2 ps, and the clock tree path and minimum period arcs of ``clk_core`` by at most 4 ps, with
-the later ``clk_core`` arrival. The fast figures of the table above move by at most 1 ps.
+The other figures of the table above are the same in both views.
 
 Routing over the block
 ----------------------
