@@ -355,7 +355,8 @@ issue loop has 0.383 ns less than release 1.2 and the freed-ID loop 0.325 ns mor
 Open
 ----
 
-- The strict antenna deck on the 1.4 GDS and the release run of 1.4 (``make signoff`` from a clean checkout of the
-  release commit, then ``--release`` on all three configurations) are not recorded here.
+- The strict antenna deck (``make antenna_strict``) found 0 violations on the base's and the ECO revision's GDS of
+  commit 250396b (907 and 894 s, 4.3 GB each). The release run of 1.4 (``make signoff`` from a clean checkout of the
+  release commit, then ``--release`` on all three configurations) has not been made.
 - Power recovery after routing gave nothing on these layouts (section *Steps*); the goals were met without it.
 - The closing repair was added after the seeds were compared, so seeds 1 to 3 were not laid out with it.
