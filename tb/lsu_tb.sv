@@ -624,6 +624,11 @@ module lsu_tb;
   always @(rst_fabric_n)
     last_reset_time = $realtime;
 
+  realtime fabric_release_time = -1.0e9;
+
+  always @(posedge rst_fabric_n)
+    fabric_release_time = $realtime;
+
   function automatic bit mapped_core_register(bit [11:0] address);
     if (address >= 12'h100 && address < 12'h300)
       return address[3:2] != 3;
@@ -684,9 +689,14 @@ module lsu_tb;
       ahb_htrans <= 2'b00;
       ahb_foreign <= 1'b1;
       ahb_other_ready <= 1'b1;
-      fabric_release_wait = 3;
+      fabric_release_wait = 1;
+    end else if (fabric_release_time > $realtime - 1.0) begin
+      // The release came after this edge, within the delay above, so the edge still counts as one in reset.
+      fabric_release_wait = 1;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
     end else if (fabric_release_wait > 0) begin
-      // The first transfer after a fabric reset starts at the third edge after the release.
+      // The first transfer after a fabric reset starts at the third edge after the release, the earliest allowed.
       fabric_release_wait--;
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'b00;

@@ -1251,6 +1251,54 @@
       check_counters();
     endtask
 
+    // The fabric side is released while the core domain is still held. From the first transfer that the master may
+    // start, STATUS reads 1 and a core-side register answers ERROR, until the core reset ends.
+    task fabric_release_first(realtime core_ns);
+      ahb_item items[$];
+      longint release_edge;
+      fork
+        begin
+          @(posedge clk_core);
+          #1.1;
+          rst_core_n = 1'b0;
+          #(core_ns);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(20.0);
+          rst_fabric_n = 1'b0;
+          #(160.0);
+          rst_fabric_n = 1'b1;
+          release_edge = fabric_edges;
+          for (int i = 0; i < 6; i++) begin
+            ahb_item item = new();
+            item.address = i == 2 ? 12'h020 : 12'h004;
+            items.push_back(item);
+          end
+          foreach (items[i])
+            ahb_q.push_back(items[i]);
+          foreach (items[i])
+            while (!items[i].done && !items[i].aborted)
+              @(posedge clk_fabric);
+          if (rst_core_n)
+            fail("bench: the core reset ended before the reads that it must answer");
+          foreach (items[i]) begin
+            if (items[i].address == 12'h004 && (items[i].response || items[i].rdata != 32'h1))
+              fail($sformatf("STATUS read at fabric edge %0d after the fabric release, with the core in reset, gave %08x response %0d, expected 1",
+                             items[i].started + 1 - release_edge, items[i].rdata, items[i].response));
+            if (items[i].address == 12'h020 && !items[i].response)
+              fail($sformatf("CORR_FWD read at fabric edge %0d after the fabric release answered OKAY with the core in reset",
+                             items[i].started + 1 - release_edge));
+          end
+        end
+        first_cycle_after_core_reset();
+      join
+      quiesce("after a fabric release ahead of the core");
+      check_status(0);
+      check_tables();
+      check_counters();
+    endtask
+
     // Scan mode hands both resets to their domains unsynchronized. It is left again while both
     // resets are low, so that neither domain sees its reset change.
     task scan_mode_resets();
@@ -1315,6 +1363,7 @@
       both_resets(160.0, 160.0, 0.0);
       both_resets(160.0, 160.0, 55.0);
       both_resets(300.0, 160.0, 90.0);
+      fabric_release_first(600.0);
 
       // random points of random traffic, apply and AHB accesses in flight
       for (int i = 0; i < 3; i++) begin
