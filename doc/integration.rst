@@ -410,7 +410,8 @@ insertion delay of 2.065 ns with 0.249 ns of skew at the slow corner, 1.339 and 
      - assertion
      - release
    * - ``rst_core_n``
-     - asynchronous, clears the core domain
+     - asynchronous, clears the core domain and drops every outstanding AXI transaction. It is the
+       reset (ARESETn) of the AXI interface, and the slave side must be reset with it
      - through the core reset synchronizer at the second ``clk_core`` edge. ``req_ready`` and the AXI readys rise
        within 4 edges. Core-side registers answer ERROR on AHB, and ``STATUS`` bit 0 stays high, for up to 6 fabric
        cycles after the release

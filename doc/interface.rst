@@ -80,7 +80,7 @@ Request port (north, ``clk_core``)
    * - ``req_size``
      - in
      - 2
-     - 0 byte, 1 halfword, 2 word, 3 doubleword (push beats only)
+     - 0 byte, 1 halfword, 2 word, 3 doubleword (push beats only), ignored for pops
    * - ``req_signed``
      - in
      - 1
@@ -233,8 +233,9 @@ AHB-Lite slave (west, ``clk_fabric``)
 Configuration registers
 -----------------------
 
-All registers are 32 bits. Only 32-bit transfers (``ahb_hsize`` 2) are supported; any other size
-ends with ERROR. An address that no register occupies reads 0, ignores writes and answers OKAY.
+All registers are 32 bits. Only 32-bit transfers (``ahb_hsize`` 2) are supported. A transfer of
+any other size ends with ERROR and has no effect. An address that no register occupies reads 0,
+ignores writes and answers OKAY with no wait state.
 Fields not listed read 0. Writes to read-only registers are ignored and answer OKAY. When a
 register write and a hardware event meet in one cycle, the write wins, so clearing a counter can
 lose that cycle's event. ``ECC_LAST`` keeps an uncorrectable error ahead of a corrected one in the
@@ -265,14 +266,16 @@ registers answer after 5 to 7 wait states.
      - core
      - RW
      - bit 0 ``apply``: write 1 to copy the shadow region table to the active one; reads 1 while
-       the copy is pending
+       the copy is pending. A write of 0 has no effect
    * - 0x010
      - INJECT
      - core
      - RW
      - bits 6:0 first bit position, bit 7 first enable, bits 14:8 second position, bit 15 second
        enable, bits 17:16 array (0 forwarding copy, 1 drain copy, 2 ROB), bit 31 ``armed``
-       (cleared by hardware after the flip)
+       (cleared by hardware after the flip). A position past the array's codeword (80 to 127 for
+       the store-buffer copies, 96 to 127 for the ROB) flips nothing, and the register still
+       disarms at the next write. Two enabled positions that are equal flip that bit once
    * - 0x020, 0x024, 0x028
      - CORR_FWD, CORR_DRN, CORR_ROB
      - core
@@ -292,8 +295,9 @@ registers answer after 5 to 7 wait states.
      - ECC_LAST
      - core
      - RW
-     - last ECC error: bits 7:0 row, bits 9:8 array, bit 10 uncorrectable, bit 31 valid; a write
-       clears
+     - last ECC error: bits 7:0 row (entry * 8 + doubleword for the store-buffer copies,
+       thread * 64 + slot for the ROB), bits 9:8 array, bit 10 uncorrectable, bit 31 valid; a
+       write clears
    * - 0x100 + 16n
      - REGION_BASE(n)
      - core
@@ -356,11 +360,15 @@ Meeting on one address or resource
    * - load then store to one block, same thread
      - the store's AW waits for the load's last R beat
    * - B and last R beat free IDs in one cycle
-     - both IDs are free for the issue in that cycle
+     - both IDs are free for the issue in that cycle. A last R beat frees its ID when the ROB
+       takes it, so a beat that waits in the R skid frees its ID and read entry in the cycle that
+       it leaves the skid
    * - two store failures in one cycle, two threads
      - two reports in consecutive cycles
-   * - two store failures of one thread before its report
-     - one report
+   * - two store failures of one thread, the second while the thread's bit waits in the
+       pending-error set
+     - one report. A failure after the bit is taken for a report gives a report of its own (with
+       a B at edge h and no other thread waiting, the report shows in cycle h + 3)
    * - region apply under traffic
      - issue stalls (push beats of an open push aside) until tracker and store buffer are empty;
        operations issued before use the old table, later ones the new

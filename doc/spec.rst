@@ -61,8 +61,12 @@ Beats of one block are merged into one store-buffer entry. A beat in another blo
 open entry and opens a new one, and ``req_last`` closes the entry. Each entry is checked against
 the regions on its own. An operation that is not a push beat, or a push beat of another thread,
 while an entry is open closes that entry first, as if the previous beat had carried ``req_last``.
-Two beats that write one doubleword must follow each other. A misaligned beat inside an open
-piece is dropped on its own and the piece goes on; a misaligned first beat drops the piece.
+Two beats that write one doubleword must follow each other. A misaligned beat, or one of size 0
+or 1, is dropped on its own inside an open piece and the piece goes on. As the first beat of a
+piece it drops the piece.
+
+The last beat of every push carries ``req_last``. An entry left open holds its thread's
+``wb_stores_pending`` and a pending apply until the next operation closes it.
 
 Pops
 ~~~~
@@ -103,9 +107,9 @@ write permission, a device flag and a 4-bit fixed ID.
    * - normal entry and every ID owned by an enabled device entry
      - access fault
 
-At reset entries 0 to 14 are disabled, and entry 15 is enabled, normal, readable and writable,
-with base 0 and limit ``0x3ff_ffff``, so that all memory is normal until software programs
-the table.
+At reset both the shadow and the active table hold entries 0 to 14 at zero (disabled, base,
+limit and fixed ID 0). Entry 15 is enabled, normal, readable and writable, with fixed ID 0, base 0
+and limit ``0x3ff_ffff``, so that all memory is normal until software programs the table.
 
 Software writes a shadow copy of the table over AHB at any time, without waiting. Writing 1 to
 ``CTRL.apply`` requests that the shadow be copied to the active table. The AHB transfer ends
@@ -113,14 +117,16 @@ as soon as the request has crossed into the core domain. From the next issue cyc
 accepts only the remaining beats of an open push. Once no push is open and the tracker and the
 store buffer are empty, the shadow is copied at one edge, ``CTRL.apply`` reads 0 again and issue
 resumes. A core thread can therefore program the table by its own stores without deadlock.
+Each pop piece uses the table that is active when it issues, and after an apply between two
+pieces of one pop the second piece uses the new table.
 
 Store buffer
 ------------
 
-The store buffer has ``SB_ENTRIES`` entries, allocated and freed in order as a ring. The
-requirements allow 24 to 32 and ask for the count nearest 30,000 cells. At the first synthesis
-the unit had 55,944 cells (10,018 registers) with 32 entries and 52,834 cells (9,456 registers)
-with 24, so it is built with 24. An entry holds one store, or one piece of a push of up to eight beats.
+The store buffer has ``SB_ENTRIES`` entries, allocated and freed in order as a ring that starts
+at entry 0 after reset. The requirements allow 24 to 32 and ask for the count nearest 30,000
+cells. At the first synthesis the unit had 55,944 cells (10,018 registers) with 32 entries and
+52,834 cells (9,456 registers) with 24, so it is built with 24. An entry holds one store, or one piece of a push of up to eight beats.
 Tags in flops hold the block, a 16-bit word mask, the byte strobes of a sub-word store, the
 thread, the device flag, the AXI ID and the state (open, closed, sent, complete). Data sits in two
 identical SRAM copies, one read for forwarding and one for drain. Row ``entry * 8 + addr[5:3]``
@@ -178,12 +184,13 @@ Reads and the tracker
 
 The tracker holds 32 read and 32 write entries. A read entry keeps its block, thread, ID, beat
 count and ROB slots. A load or pop piece issues with a read entry and sends AR in issue order.
-An R beat with ID i belongs to the oldest outstanding read with ID i; its last beat frees the
-entry. A B response with ID i completes the oldest sent write with ID i.
+An R beat with ID i belongs to the oldest outstanding read with ID i. Its last beat frees the
+entry in the cycle that the ROB takes it. A B response with ID i completes the oldest sent write
+with ID i.
 
-A read takes the lowest entry that is not valid. When all 32 entries are valid and the last beat
-of one of them leaves the R port register in the issue cycle, the read takes that entry at the
-same edge. At that edge:
+A read takes the lowest entry that is not valid. When all 32 entries are valid and the ROB takes
+the last beat of one of them in the issue cycle, from the R port register or the R skid, the read
+takes that entry at the same edge. At that edge:
 
 - the entry's registers take the new read, and its link to a next entry is cleared;
 - the busy count of each ID adds its allocation and subtracts its free, so an ID that frees one
@@ -213,8 +220,9 @@ ID choice
 3. Otherwise it takes the lowest idle normal ID of its direction, else the normal ID with the
    fewest outstanding accesses of its direction (lowest index on a tie).
 
-An ID freed by a B or a last R beat that sits in its port register in cycle n is free for the
-issue in cycle n.
+An ID freed in cycle n by a B in its port register, or by a last R beat that the ROB takes, is
+free for the issue in cycle n. A beat that waits in the R skid frees its ID and read entry in the
+cycle that it leaves the skid.
 
 Issue stalls
 ~~~~~~~~~~~~
@@ -262,8 +270,9 @@ or DECERR fails its entry's stores. An uncorrectable error in the drain copy sen
 ``wstrb`` 0 and fails the entry. Each failure sets its thread's bit in a pending-error set. The
 writeback port reports one thread a cycle from that set (``wb_store_error`` with
 ``wb_store_error_thread``), round robin, so failures of several threads in one cycle are reported
-in consecutive cycles and none is lost. Failures of one thread before its report are merged into
-one report. ``STORE_ERRORS`` counts reports.
+in consecutive cycles and none is lost. Failures of one thread merge while its bit waits in the
+set. A failure after the bit is taken for a report gives a report of its own (with a B at edge h
+and no other thread waiting, the report shows in cycle h + 3). ``STORE_ERRORS`` counts reports.
 
 ``wb_stores_pending[t]`` is registered high at the edge that accepts a store or push beat of
 thread t, and stays high until every accepted store of thread t is complete. It falls at most two
@@ -277,6 +286,8 @@ Each array has its own single-error-correcting, double-error-detecting code, app
 and checked on read. ``INJECT`` names an array (forwarding copy, drain copy, ROB) and up to two
 codeword bit positions. The next write to that array flips those bits in the stored codeword;
 the register then disarms. One flipped bit is corrected and counted; two are uncorrectable.
+The second of two push beats that share a doubleword rewrites the whole row, which overwrites a
+flip injected at the first beat before it can be counted.
 
 Ordering
 --------
@@ -314,7 +325,9 @@ side changes a flop in mid-cycle of a running domain.
      - outcome
    * - ``rst_core_n`` alone
      - clears the core domain: store buffer, tracker, ROB, region table (to its reset values),
-       counters; AXI valids and readys, ``req_ready`` and every ``wb_*`` output low. The fabric
+       counters; AXI valids and readys, ``req_ready`` and every ``wb_*`` output low.
+       ``rst_core_n`` is the reset (ARESETn) of the AXI interface, and the slave side must be reset
+       with it, because the unit drops every outstanding transaction. The fabric
        side drops a pending core access and ends it with ERROR. Any AHB access to a core-side
        register while the core domain is in reset ends with ERROR
    * - ``rst_fabric_n`` alone
@@ -443,8 +456,9 @@ The models settled four points that the rules above now state:
   would deadlock.
 - A write is outstanding on its ID from issue to its B, including a store still in the buffer.
   A device load therefore waits for another thread's buffered device store on its ID.
-- Issue in cycle n sees the tracker entries, IDs and completions freed by the port registers in
-  cycle n. Forwarding uses the tags as they stand at the start of the cycle.
+- Issue in cycle n sees the tracker entries, store-buffer entries and IDs freed by the port
+  registers in cycle n. The store-buffer tags, for forwarding, a pop's overlap and a device load's
+  wait on its thread's stores, count as they stand at the start of the cycle.
 - A write to ``CTRL`` gets its B once the AHB transfer has ended. If the transfer were held until
   the copy, a store to ``CTRL.apply`` made by a core thread would deadlock.
 
