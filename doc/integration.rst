@@ -369,7 +369,7 @@ Release 1.2: a full read tracker
 
 From release 1.2 a read no longer waits a cycle when all 32 read entries are valid and the last R beat of one of
 them is taken: the read takes that entry at the same edge. At the ports this shows as follows. The last beat of a
-read is transferred at edge h and frees its entry in cycle h + 1, and a read at the head of issue in that cycle
+read is transferred at edge h and, taken by the ROB in cycle h + 1, frees its entry then, and a read at the head of issue in that cycle
 shows on AR from cycle h + 2, where release 1.1 showed it from h + 3. With every R beat 30 edges after its AR, the
 block keeps one read a cycle on AR with 32 reads outstanding (``full_read_rate_pct`` 100 % in the testbench run
 ``workload,full_reads``, against 97.0 % for release 1.1). A read whose entry frees and that takes the same ID as the
