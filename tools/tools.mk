@@ -23,13 +23,15 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(BUILD)/6_scan_stitch.v
 EQUIV_BUDGET_S ?= 900
+# The build folder whose synthesis gives the hints; an ECO's layout takes those of its start.
+EQUIV_HINTS_FROM ?= $(BUILD)
 
-$(BUILD)/equiv/pass: $(EQUIV_NETLIST) $(BUILD)/synth.v tools/equiv_netlist.tcl
+$(BUILD)/equiv/pass: $(EQUIV_NETLIST) $(EQUIV_HINTS_FROM)/synth.v tools/equiv_netlist.tcl
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
 	$(REFERENCE) --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    -o $(BUILD)/equiv/in/ref.v --findings $(BUILD)/equiv/ref_findings.txt $(RTL) > $(BUILD)/equiv/ref.log 2>&1
 	tclsh tools/equiv_netlist.tcl $(EQUIV_NETLIST) $(BUILD)/equiv/in/net.v
-	cp -r $(BUILD)/synth_hints $(BUILD)/equiv/in/hints
+	cp -r $(EQUIV_HINTS_FROM)/synth_hints $(BUILD)/equiv/in/hints
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
