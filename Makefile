@@ -8,11 +8,11 @@ RTL := $(shell cat $(RTL_LIST))
 CONFIG := signoff/lsu.toml
 ECO_CONFIG := signoff/lsu_eco.toml
 export FLOW_BUILD := $(BUILD)
-# Since release 1.4 the base ships its own layout of its 1.2 RTL with the 1.4 patches, made from synthesis in the
-# base's build folder; its hand-off views and the checks of the shipped layout read that folder. The 150 MHz grade
-# ships its own layout of its 1.2 RTL, made from synthesis (release 1.3).
-SHIP_BUILD := build/lsu_base
-GRADE_SHIP_BUILD := build/lsu_150
+# The base ships its own layout of its 1.2 RTL with the 1.4 patches, made from synthesis in the base's build folder,
+# and the 150 MHz grade its own layout of its 1.2 RTL (release 1.3). Each takes the reset-status ECO in a folder of
+# its own, which is what ships: the hand-off views and the checks of the shipped layouts read those folders.
+SHIP_BUILD := build/lsu_base_status
+GRADE_SHIP_BUILD := build/lsu_150_status
 
 include tools/tools.mk
 -include model/model.mk
@@ -26,6 +26,7 @@ include base/base.mk
 include base/proof/proof.mk
 include scripts/tracker_x.mk
 include fix/fix.mk
+include status/status.mk
 
 .PHONY: all synth floorplan pins scan pdn place_global scan_stitch place clock_tree repair_tree route_global route route_repair final gds \
 	image equiv early check clock_check eco_clock_check insertion_delay eco_insertion_delay signoff ci clean FORCE
@@ -188,10 +189,13 @@ eco_clock_check: $(ECO_BUILD)/final.odb
 # runs/signoff.csv; --release runs the release bars.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) base_gds
+	$(MAKE) status_base
 	status=0; \
-	$(MAKE) grade_gds || status=1; \
+	$(MAKE) status_grade || status=1; \
 	$(MAKE) grade_def || status=1; \
+	$(MAKE) status_changes || status=1; \
+	$(MAKE) status_base_equiv || status=1; \
+	$(MAKE) status_grade_equiv || status=1; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_sdc_check || status=1; \
@@ -205,7 +209,7 @@ signoff:
 	$(MAKE) eco_clock_check || status=1; \
 	$(MAKE) base_scan_shift SCAN_NETLIST=$(SHIP_BUILD)/final.v || status=1; \
 	$(MAKE) base_scan_shift SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
-	$(MAKE) base_reset_x || status=1; \
+	$(MAKE) status_base_reset_x || status=1; \
 	$(MAKE) grade_views || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SHIP_BUILD)/logs/signoff.log 2>&1 & base=$$!; \
 	sleep 60; \
@@ -232,9 +236,9 @@ signoff:
 # checks, the scan shift check and the inputs that the own checks must reject, equivalence of the stitched netlist
 # with the RTL, sign-off's early checks on the stitched layout, and the floorplan targets on the detailed placement;
 # then the 150 MHz grade's placement with its early checks and floorplan targets.
-ci: base_sources
+ci: base_sources status_base_sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) base_reset_x
+	$(MAKE) status_base_reset_x
 	$(MAKE) tracker_x
 	$(MAKE) tracker_x_cases
 	$(MAKE) base_scan_stitch

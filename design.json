@@ -1,29 +1,29 @@
 {
   "top": "lsu",
   "files": [
-    "build/lsu_base/rtl/lsu_sync.v",
-    "build/lsu_base/rtl/lsu_reset_sync.v",
-    "build/lsu_base/rtl/lsu_secded_enc72.v",
-    "build/lsu_base/rtl/lsu_secded_dec72.v",
-    "build/lsu_base/rtl/lsu_secded_enc88.v",
-    "build/lsu_base/rtl/lsu_secded_dec88.v",
-    "build/lsu_base/rtl/lsu_sram_2p_256x32.v",
-    "build/lsu_base/rtl/lsu_sram_2p_256x16.v",
-    "build/lsu_base/rtl/lsu_ahb_slave.v",
-    "build/lsu_base/rtl/lsu_cfg_cdc.v",
-    "build/lsu_base/rtl/lsu_cfg_regs.v",
-    "build/lsu_base/rtl/lsu_region_table.v",
-    "build/lsu_base/rtl/lsu_req_port.v",
-    "build/lsu_base/rtl/lsu_sb_tags.v",
-    "build/lsu_base/rtl/lsu_sb_data.v",
-    "build/lsu_base/rtl/lsu_tracker.v",
-    "build/lsu_base/rtl/lsu_issue.v",
-    "build/lsu_base/rtl/lsu_sb_drain.v",
-    "build/lsu_base/rtl/lsu_fwd_path.v",
-    "build/lsu_base/rtl/lsu_rob.v",
-    "build/lsu_base/rtl/lsu_wb_port.v",
-    "build/lsu_base/rtl/lsu_axi_port.v",
-    "build/lsu_base/rtl/lsu.v"
+    "build/lsu_base_status/rtl/lsu_sync.v",
+    "build/lsu_base_status/rtl/lsu_reset_sync.v",
+    "build/lsu_base_status/rtl/lsu_secded_enc72.v",
+    "build/lsu_base_status/rtl/lsu_secded_dec72.v",
+    "build/lsu_base_status/rtl/lsu_secded_enc88.v",
+    "build/lsu_base_status/rtl/lsu_secded_dec88.v",
+    "build/lsu_base_status/rtl/lsu_sram_2p_256x32.v",
+    "build/lsu_base_status/rtl/lsu_sram_2p_256x16.v",
+    "build/lsu_base_status/rtl/lsu_ahb_slave.v",
+    "build/lsu_base_status/rtl/lsu_cfg_cdc.v",
+    "build/lsu_base_status/rtl/lsu_cfg_regs.v",
+    "build/lsu_base_status/rtl/lsu_region_table.v",
+    "build/lsu_base_status/rtl/lsu_req_port.v",
+    "build/lsu_base_status/rtl/lsu_sb_tags.v",
+    "build/lsu_base_status/rtl/lsu_sb_data.v",
+    "build/lsu_base_status/rtl/lsu_tracker.v",
+    "build/lsu_base_status/rtl/lsu_issue.v",
+    "build/lsu_base_status/rtl/lsu_sb_drain.v",
+    "build/lsu_base_status/rtl/lsu_fwd_path.v",
+    "build/lsu_base_status/rtl/lsu_rob.v",
+    "build/lsu_base_status/rtl/lsu_wb_port.v",
+    "build/lsu_base_status/rtl/lsu_axi_port.v",
+    "build/lsu_base_status/rtl/lsu.v"
   ],
   "inc": [],
   "clocks": [

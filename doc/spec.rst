@@ -353,6 +353,9 @@ access.
 After ``rst_fabric_n`` rises, the slave's own reset synchronizer holds it in reset for two more
 fabric edges. The AHB-Lite rules keep ``ahb_hreadyout`` high in reset, so the master must start
 its first transfer no earlier than the third rising edge of ``clk_fabric`` after the release.
+The slave's synchronizer of the core reset status has no reset and samples while the slave is in
+reset, so from that first transfer on ``STATUS`` bit 0 and the ERROR answer of core-side
+registers follow the core domain, whichever reset is released first.
 
 A reset that ends an access which the core side has already performed does not undo it, so a
 write can take effect although its transfer ended with ERROR.
@@ -622,6 +625,14 @@ Changes after the freeze:
      - review finding F11: an unknown idle ``axi_rid`` made ``rdec`` unknown in four-state
        simulation and lost count updates; the tracker simulation of review finding Q3 showed the
        same on the write side with an unknown idle ``axi_bid``
+   * - the fabric side's synchronizer of the core reset status (``u_core_reset_sync``) has no
+       reset, so it samples the core's status while the slave is held in reset; made by an ECO on
+       the routed layouts of the base and the 150 MHz grade, which ties the reset pins of its two
+       registers high, and the ECO revision's pins move again from the mended base
+     - failing test: the testbench run ``reset_both``, with the fabric released 600 ns ahead of
+       the core, read ``STATUS`` as 0 at fabric edges 3 and 4 after the release, and a core-side
+       access started then ended with ERROR only later. The synchronizer was cleared to "running"
+       by the slave's own reset, which ends at the second edge
 
 150 MHz grade
 -------------
@@ -695,6 +706,9 @@ ROB's registers. The shadow-write patch has a sequential proof of its own.
      - The request-input patch held a second set of the region table's range compares and of the flags' equalities,
        6,500 to 8,000 cells. A form that selected the block below ahead of the compares missed the request inputs
        by 0.114 to 0.146 ns.
+   * - reset status
+     - The fabric side's synchronizer of the core reset status has no reset, as in the base.
+     - The failing test of the base's change, which the grade's RTL failed as well.
    * - release 1.3: ROB flag groups
      - The ROB's valid, fault and last flags load by groups of eight slots, each group under one enable, so that
        synthesis gives each group a clock gate.

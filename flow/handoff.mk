@@ -10,6 +10,8 @@ HANDOFF_LIMITS_lsu := signoff/lsu.limits.toml
 HANDOFF_LIMITS_lsu_eco := signoff/lsu.limits.toml signoff/lsu_eco.limits.toml
 HANDOFF_LIMITS_lsu_150 := signoff/lsu_150.limits.toml
 HANDOFF_LIMITS_lsu_base := signoff/lsu.limits.toml
+HANDOFF_LIMITS_lsu_base_status := signoff/lsu.limits.toml
+HANDOFF_LIMITS_lsu_150_status := signoff/lsu_150.limits.toml
 HANDOFF_LIMITS_lsu_150_fix := signoff/lsu_150.limits.toml
 
 .PHONY: handoff

@@ -45,7 +45,7 @@ grade_handoff grade_equiv: grade_%: grade_sources
 
 # The views and checks of the shipped grade (GRADE_SHIP_BUILD, the grade's own build), with its stage scripts and its
 # scan record.
-grade_views: grade_gds
+grade_views: grade_gds $(GRADE_SHIP_BUILD)/lsu.gds
 	status=0; \
 	$(GRADE_MAKE) handoff || status=1; \
 	if cmp -s $(GRADE_SHIP_BUILD)/handoff/lsu_pins.csv doc/pins_base.csv; then echo "pins: the grade's pins are the base's"; \

@@ -1,11 +1,12 @@
 include = "signoff/lsu.limits.toml"
 design = "design.json"
 
-# Since release 1.4 the base ships its own layout of its 1.2 RTL with the 1.4 patches, made from synthesis.
+# The base's layout of its 1.2 RTL with the 1.4 patches, made from synthesis, with the reset-status ECO. The
+# synthesis is that of the mended RTL.
 [files]
-synth = "build/lsu_base/synth.v"
-def = "build/lsu_base/final.def"
-gds = "build/lsu_base/lsu.gds"
+synth = "build/lsu_base_status/synth.v"
+def = "build/lsu_base_status/final.def"
+gds = "build/lsu_base_status/lsu.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +24,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[rebuilt]]
 committed = "doc/pins_base.csv"
-built = "build/lsu_base/handoff/lsu_pins.csv"
+built = "build/lsu_base_status/handoff/lsu_pins.csv"
 
 [[allow]]
 what = "constant_output"

@@ -2,9 +2,9 @@ include = "signoff/lsu_150.limits.toml"
 design = "design_150.json"
 
 [files]
-synth = "build/lsu_150/synth.v"
-def = "build/lsu_150/final.def"
-gds = "build/lsu_150/lsu.gds"
+synth = "build/lsu_150_status/synth.v"
+def = "build/lsu_150_status/final.def"
+gds = "build/lsu_150_status/lsu.gds"
 
 # Goals of release 1.3: the planned cell count of the grade, the base's release 1.2 power at 150 MHz (66.1 mW x
 # 150/137), and the full-tracker read rate of the 1.2 change.
@@ -36,7 +36,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[rebuilt]]
 committed = "doc/pins_150.csv"
-built = "build/lsu_150/handoff/lsu_pins.csv"
+built = "build/lsu_150_status/handoff/lsu_pins.csv"
 
 [[allow]]
 what = "constant_output"

@@ -3,7 +3,7 @@ design = "design.json"
 
 # Paths of the two revisions, so that a copy of either can be judged in place.
 [vars]
-base = "build/lsu_base"
+base = "build/lsu_base_status"
 eco = "build/lsu_eco"
 
 [files]
