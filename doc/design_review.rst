@@ -738,3 +738,58 @@ write's landing edge (12 seeds), a synthesis at medium effort and static timing 
      - none
      - The reviewer's miter and simulation; synthesis put all 960 shadow bits on clock gates (0 before), and the
        new paths met setup by 4.80 ns or more.
+
+Reset status after a fabric release
+-----------------------------------
+
+The testbench run ``reset_both`` releases the fabric 600 ns ahead of the core and reads ``STATUS`` from the first
+transfer that the AHB-Lite rules allow. The cases below were worked while mending the fault that it found, by reading
+the RTL of the configuration handshake and by simulation of the locked testbench and model on each configuration's
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS1
+     - The fabric side's synchronizer of the core reset status was cleared to "running" by the slave's own reset,
+       which ends at the second fabric edge. With the core still in reset, ``STATUS`` read 0 at fabric edges 3 and
+       4 after the release, and a core-side access started there ended with ERROR only later.
+     - serious
+     - The synchronizer has no reset and samples the core's status while the slave is in reset. The layouts take
+       the change by an ECO that ties the reset pins of its two registers high.
+     - Testbench run ``reset_both`` on the base and the ECO revision; equivalence of each mended final netlist with
+       its mended RTL (``make status_base_equiv``, ``make status_grade_equiv``).
+   * - RS2
+     - The core side's synchronizer of the fabric reset status also starts from "running", for two core edges
+       after a core release while the fabric is still in reset.
+     - none
+     - None. Its output only blocks a take and clears the acknowledge. The request synchronizer beside it is cleared
+       by the same reset and samples a request that the fabric's reset holds low, so no take, acknowledge or
+       ``cfg_req`` can follow in those edges.
+     - Reading of the configuration handshake and the configuration registers; no run aims at those two edges.
+   * - RS3
+     - At 6.67 ns the locked testbench's start-up writes a core-side register at the third fabric edge after the
+       fabric release, about 45 ns after ``rst_core_n`` rises, without polling ``STATUS``. The specification lets
+       core-side registers answer ERROR for up to 6 fabric cycles after the core release, and the mended grade does
+       so, since the core's status has not yet crossed. At 7.30 ns the same write comes one fabric edge later and
+       passes.
+     - minor (testbench)
+     - None in the design: no synchronized status can cross in time, and a mend that samples through the slave's
+       reset, of either form, shows the core in reset at that edge. The grade's eight affected runs stay open in
+       signoff/pending.
+     - The grade's testbench runs, which fail at their first write.
+   * - RS4
+     - At 6.67 ns the run ``workload,full_reads`` fails at cycle 76 on every configuration's RTL, with or without
+       the mend: a load accepted before its store's B forwards, a second load of the same word accepted after the B
+       reads memory, and the model pairs that AR with the first load and then expects read data for it.
+     - minor (model)
+     - None in the design, whose two loads follow the specification's rules on tags and store completion. The
+       model and testbench are locked; the grade's runs that depend on the workload stay open in signoff/pending.
+     - Simulation of the run on the base's and the grade's RTL at 6.67 ns, with the store-buffer tags and the
+       model's trace read cycle by cycle.
