@@ -6,7 +6,7 @@ ANTENNA_THREADS ?= 4
 ANTENNA_DIR := build/antenna
 ANTENNA_BASE_GDS := $(SHIP_BUILD)/lsu.gds
 ANTENNA_ECO_GDS := build/lsu_eco/lsu.gds
-ANTENNA_GRADE_GDS := build/lsu_150/lsu.gds
+ANTENNA_GRADE_GDS := $(GRADE_SHIP_BUILD)/lsu.gds
 
 .PHONY: antenna_strict antenna_cases
 
