@@ -7,11 +7,15 @@ base revision and on the east edge in the ECO revision, which serves the top lev
 Ports and their behaviour are given in the interface document (*Interface of the load-store unit*), and the floorplan
 and clocking in the specification (*Load-store unit specification*, Floorplan and Clocking).
 
-Each revision's views are in the ``handoff`` folder of its build (``build/lsu_base`` and ``build/lsu_eco``), made by
-``make handoff`` after ``make base_gds`` and ``make eco``. Release 1.4 lays both revisions out again from the base's
-1.2 RTL with the three 1.4 patches (run record *Implementation of the 137 MHz revisions, release 1.4*), with every pin
-at its place of release 1.0 and the same outline, macros, grid and port budgets. We measured the figures below on the
-layouts of commit 250396b in ``build/lsu_base`` and ``build/lsu_eco``, unless a figure names another run. Release 1.0
+Each revision's views are in the ``handoff`` folder of its build (``build/lsu_base_status`` and ``build/lsu_eco``),
+made by ``make handoff`` after ``make status_base`` and ``make eco``. Release 1.4 lays both revisions out again from
+the base's 1.2 RTL with the three 1.4 patches (run record *Implementation of the 137 MHz revisions, release 1.4*),
+with every pin at its place of release 1.0 and the same outline, macros, grid and port budgets. The reset-status ECO
+then ties the reset pins of two registers of the configuration handshake high, with two tie cells and four nets
+routed again, and the ECO revision's pin move runs from that layout (run record *Reset-status ECO*). We measured the
+figures below on the layouts of commit 250396b in ``build/lsu_base`` and ``build/lsu_eco``, unless a figure names
+another run. On the mended layouts of commit dea14a9 the hand-off SDC check gives the same slacks, the view check
+passes, and the clock report gives the figures below. Release 1.0
 marked the abstract's clock pins as clocks and added the view check. Release 1.0.1 added hand-off SDCs that name their
 reference registers, timing views of the shift mode, and checks of the abstract in a top of its own and of antennas
 into the SRAMs.
@@ -145,6 +149,7 @@ Each hand-off folder holds the constraints of both modes at each corner, ``lsu_f
 by name, and they source nothing, so a top reads them as delivered. ``make handoff`` generates them
 (``flow/handoff_sdc.tcl``) in a timing session of each corner with the routed layout and that corner's hand-off SPEF,
 where the committed constraints pick the register nearest the mean clock arrival. Both modes pick the same registers.
+The table gives those of the mended layouts (commit dea14a9).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +165,7 @@ where the committed constraints pick the register nearest the mean clock arrival
    * - typical
      - ``u_rob.head[1][5]$_DFFE_PP0P_/CLK``
      - ``u_tracker.rtail_ptr[37]$_DFFE_PP0P_/CLK``
-     - ``u_ahb_slave.ahb_hrdata[2]$_DFFE_PP_/CLK``
+     - ``u_fabric_reset.u_sync.second$_DFF_PN0_/CLK``
    * - fast
      - ``u_region_table.active_limit[331]$_DFFE_PP0P_/CLK``
      - ``u_tracker.rtail_ptr[37]$_DFFE_PP0P_/CLK``
@@ -284,9 +289,9 @@ The 150 MHz grade
 ~~~~~~~~~~~~~~~~~
 
 The grade ``lsu_150`` has the base's outline, pins (``doc/pins_150.csv`` equals ``doc/pins_base.csv``), abstract and
-port budgets in ns, with ``clk_core`` at 6.67 ns. Its hand-off folder is ``build/lsu_150/handoff`` with the base's set
-of files, and its SDCs name these reference registers on the release 1.3 layout (run r7, which the release run of
-1.3 rebuilt to an identical DEF file and whose views it wrote again).
+port budgets in ns, with ``clk_core`` at 6.67 ns. Its hand-off folder is ``build/lsu_150_status/handoff`` with the
+base's set of files, from the release 1.3 layout (run r7, which the release run of 1.3 rebuilt to an identical DEF
+file) with the reset-status ECO. Its SDCs name these reference registers.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +380,7 @@ block keeps one read a cycle on AR with 32 reads outstanding (``full_read_rate_p
 ``workload,full_reads``, against 97.0 % for release 1.1). A read whose entry frees and that takes the same ID as the
 freed read leaves AR in the same order as before; the R beats of an ID still return to the reads of that ID in
 issue order. Nothing else at the ports changes. The base and the ECO revision carry the change from release 1.2
-on, since release 1.4 in layouts made from synthesis (``build/lsu_base/handoff``, ``build/lsu_eco/handoff``); outline,
+on, since release 1.4 in layouts made from synthesis (``build/lsu_base_status/handoff``, ``build/lsu_eco/handoff``); outline,
 pins and port budgets are those of release 1.1, and the clock tree was built anew to the same limits. The 150 MHz grade carries it from release 1.3, in
 its own layout; release 1.2 shipped the grade's release 1.1 layout and views, in which a read still waits one cycle
 after an entry frees with all 32 read entries valid.
@@ -399,9 +404,9 @@ Clocks, resets and test
 The constraints carry 0.22 ns of setup and 0.05 ns of hold uncertainty and 5 % early and late derates on cells and
 nets. The two clocks meet only in the configuration handshake and the reset status inside the block, so the top needs
 no timing relation between them. ``clk_core`` must keep its insertion delay within 3.0 ns and its skew within 0.6 ns
-over registers and SRAM clock pins at every corner. Our clock report on the release 1.4 base layout gives an
-insertion delay of 2.065 ns with 0.249 ns of skew at the slow corner, 1.339 and 0.159 ns at typical, and 0.920 and
-0.116 ns at fast, and the same on the ECO layout (commit 250396b).
+over registers and SRAM clock pins at every corner. Our clock report on the mended release 1.4 base layout gives an
+insertion delay of 2.064 ns with 0.248 ns of skew at the slow corner, 1.338 and 0.158 ns at typical, and 0.920 and
+0.115 ns at fast, as on the layout before the ECO, and the same on the ECO layout (commit dea14a9).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +423,8 @@ insertion delay of 2.065 ns with 0.249 ns of skew at the slow corner, 1.339 and 
    * - ``rst_fabric_n``
      - asynchronous, clears the AHB slave
      - the slave stays in reset for two more ``clk_fabric`` edges, so the first AHB transfer starts no earlier than
-       the third rising edge of ``clk_fabric`` after the release
+       the third rising edge of ``clk_fabric`` after the release. From that transfer on, ``STATUS`` bit 0 and the
+       ERROR answer of core-side registers follow the core domain, whichever reset is released first
 
 Each reset must be held low for at least 160 ns (8 fabric cycles, 22 core cycles) with both clocks running. The
 specification sets no order between the two: either reset may be asserted and released alone or together with the

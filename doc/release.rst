@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Changes on main after release 1.3
+---------------------------------
+
+Main holds two changes that no release has shipped yet. The base and the ECO revision are laid out again from
+synthesis of the base's 1.2 RTL with three patches of release 1.4 (run record *Implementation of the 137 MHz
+revisions, release 1.4*), and all three configurations take the reset-status mend below (run record *Reset-status
+ECO*). The release run has not been made.
+
+Changes
+~~~~~~~
+
+- ``STATUS`` bit 0 and the ERROR answer of core-side registers are right from the first AHB transfer after a fabric
+  release, whichever reset is released first. The fabric side's synchronizer of the core reset status has no reset
+  and samples the core's status while the slave is held in reset; before, it was cleared to "running" and read 0 at
+  fabric edges 3 and 4 after a fabric release with the core still in reset (*Load-store unit specification*,
+  *Clocks and resets* and *RTL freeze*; *Design review*, row RS1).
+- The change is made on the routed layouts of the base and of the 150 MHz grade by an ECO that ties the reset pins
+  of the synchronizer's two registers high, with a tie cell of its own beside each (2 cells added in each layout,
+  no other cell moved). The ECO revision's pin move runs again from the mended base. Ports, pins, outline, clock
+  tree and port budgets are unchanged.
+- The testbench is the locked copy whose AHB master starts the first transfer after a fabric release at the third
+  edge, and whose run ``reset_both`` releases the fabric 600 ns ahead of the core.
+
+Known limits
+~~~~~~~~~~~~
+
+- At 6.67 ns the locked testbench and model fail the 150 MHz grade in nine of twelve runs for causes outside the
+  design (*Design review*, rows RS3 and RS4): the start-up writes a core-side register inside the ERROR window that
+  the specification allows after a core release, and the model pairs an AR with the wrong one of two loads of one
+  word in the workload run. The grade's bench, gate-level runs, coverage, mutants, power and IR drop are open in
+  signoff/pending, so the grade signs off OPEN, not PASS.
+- The core side's synchronizer of the fabric reset status keeps its clear to "running". Nothing at a port follows
+  from it (row RS2), which rests on reading the RTL.
+
 Release 1.3
 -----------
 

@@ -364,6 +364,27 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 1,257,200 um2 of cells
      - *Implementation of the 137 MHz revisions, release 1.4*
+   * - reset-status ECO on the base's 1.4 layout: two tie cells on the reset pins of the fabric side's
+       synchronizer of the core reset status, incremental global and detailed route
+     - 48,557 cells
+     - final, GDS
+     - +0.035 ns
+     - 0
+     - +0.105 ns
+     - 0
+     - 0
+     - 2,064,907 um2
+     - *Reset-status ECO*
+   * - reset-status ECO on the grade's run r7
+     - 59,106 cells
+     - final, GDS
+     - +0.094 ns (6.67 ns)
+     - 0
+     - +0.110 ns
+     - 0
+     - 0
+     - 2,238,048 um2
+     - *Reset-status ECO*
 
 The release runs of 1.2 and 1.3 rebuilt the layouts of the fx9 row with identical DEF files, the release run of 1.3
 rebuilt r7's with an identical DEF file, and the record of 1.2 gives its stage
