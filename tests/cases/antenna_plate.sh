@@ -9,10 +9,10 @@ threads=${5:-4}
 mkdir -p "$folder" || exit 1
 
 # PLATED COPY
-# The data input A_DIN[0] of the ROB's upper data SRAM is routed up to Metal5 and back down beside the pin, so up to
+# The data input A_DIN[16] of the ROB's upper data SRAM is routed up to Metal5 and back down beside the pin, so up to
 # Metal4 its stub carries the SRAM's gates and no driver. A Metal4 plate in the halo below the macro joins that stub.
 instance=u_rob.u_data_hi.u_macro
-pin='A_DIN[0]'
+pin='A_DIN[16]'
 python3 tests/cases/antenna_plate.py plate "$gds" "$top" "$def" "$instance" "$pin" "$folder/plate.gds" \
     "$folder/plate.json" > "$folder/plate.out" 2>&1 \
     || { echo "antenna cases: FAIL, no plated GDS ($(tail -1 "$folder/plate.out"))"; exit 1; }
