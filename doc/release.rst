@@ -30,8 +30,9 @@ Known limits
 - At 6.67 ns the locked testbench and model fail the 150 MHz grade in nine of twelve runs for causes outside the
   design (*Design review*, rows RS3 and RS4): the start-up writes a core-side register inside the ERROR window that
   the specification allows after a core release, and the model pairs an AR with the wrong one of two loads of one
-  word in the workload run. The grade's bench, gate-level runs, coverage, mutants, power and IR drop are open in
-  signoff/pending, so the grade signs off OPEN, not PASS.
+  word in the workload run. The grade's bench, gate-level runs, coverage, mutants, power, IR drop, its rate and power
+  goals and the four recorded figures that the workload gives are open in
+  signoff/pending, so the grade is not signed off; every layout, timing and deck check of the mended grade passes.
 - The core side's synchronizer of the fabric reset status keeps its clear to "running". Nothing at a port follows
   from it (row RS2), which rests on reading the RTL.
 
