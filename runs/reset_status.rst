@@ -137,7 +137,8 @@ same five port buffers, no clock tree change, and the rebuilt pin files of both 
 Sign-off
 --------
 
-``make signoff`` ran on commit e23369f in the build folders above, with at most two sign-off runs at once. Its
+``make signoff`` ran from commit dea14a9 in the build folders above, with at most two sign-off runs at once; the
+grade's two goal rows of commit e23369f were added to signoff/pending before the grade's run began. Its
 sign-off runs of the two 137 MHz revisions gave::
 
     build/lsu_base_status/logs/signoff.log:SIGNOFF PASS lsu: 31 passed; not applicable: frozen, levels, faults
@@ -186,6 +187,49 @@ equivalence of the final netlist with the RTL rests 650 of 31,320 compare points
 record run); our equivalence above is complete. The power figure comes from the locked testbench's workload, whose
 AHB side now starts two fabric edges earlier after each fabric release; we did not run the earlier testbench on the
 mended layout, so the 0.56 mW difference is not split between the stimulus and the two tie cells.
+
+The grade's run gave::
+
+    build/lsu_150_status/logs/signoff.log:SIGNOFF FAIL lsu_150 (not signed off): 23 passed; failed: record; open:
+    bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, levels, faults
+    FAIL  record       15 of 16 items passed, 0 s
+            fail measured: 4 recorded figures were not measured: bench_full_read_rate_pct, bench_read_beat_rate_pct,
+            bench_store_rate_pct, power_mw
+
+Every layout, timing and deck check of the mended grade passed: setup +0.086 ns at slow (6.67 ns), hold +0.108 ns at
+fast, 59,106 cells, 1,430,400 um2 of cells, 7.04 m of wire, DRC with the kit's extra rules (7,231 s) and LVS clean,
+and every figure that was measured within the record. The open checks are those of signoff/pending (rows RS3 and
+RS4). The four figures that the record missed come from the workload run, so that item (``lsu_150:record:measured``)
+joined signoff/pending. A run of only the checks that give and judge those figures (``--only
+bench,power,size,placement,routing,slack,goals,record``) cannot show the row at work: with ``--only`` the record check
+does not ask for figures that the run left out, and it failed the row as unused::
+
+    FAIL  record       11 of 12 items passed, 0 s
+            fail pending/measured: nothing fails under the pending row lsu_150:record:measured: remove the row
+
+Only a whole run judges that row, and the grade's whole run (about two hours, most of it in DRC) has not been
+repeated with it, so the grade's verdict with the row is not known.
+
+``make signoff`` ended with exit 2 after 13,817 s (3 h 50 min), for the grade's record item and the antenna case
+below; every other step passed, the RTL proofs of the base and the grade included.
+
+The strict antenna deck found no violation in its 31 categories on the mended base GDS (1,906 s), the ECO
+revision's (2,103 s) and the mended grade's (2,295 s). The grade's was run by hand with the deck's script: this run
+of ``make signoff`` had read the grade's GDS path before it was moved from the layout before the ECO (also 0
+violations, 2,756 s) to the mended one. Its bad input then failed to build::
+
+    antenna cases: FAIL, no plated GDS (antenna plate: the stub of net12343 on Metal2 leaves the 80 um window around the pin)
+
+On the release 1.4 layout the ROB SRAM's ``A_DIN[0]`` is fed on Metal2 and Metal3 from a repeater 58 um away, the
+same in the layouts before and after the ECO, so no plate can join a stub without a driver there; the case had last
+run on the release 1.2 layout. It now plates ``A_DIN[16]`` of the same SRAM, whose net climbs to Metal5 beside the
+pin (694 um2 of Metal4, a ratio of 3,455 against 200), and ``make antenna_cases`` ran again on its own:
+
+.. code-block:: text
+
+    antenna cases: PASS, net12392 (u_rob.u_data_hi.u_macro/A_DIN[16], 693.97 um2 of Metal4, ratio 3455 against 200.0) rejected by Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2, largest ratio 3493
+
+The run took 1,861 s.
 
 The project's own steps of ``make signoff`` passed on the mended layouts: the grade's DEF before the ECO against run
 r7's (and its changed sum rejected), both change lists, both equivalence runs, the ECO revision's change list, the
