@@ -149,6 +149,8 @@ package lsu_ref_pkg;
   endclass
 
   // RECORDS
+  typedef class rd_rec;
+
   class wb_rec;
     int unsigned seq;
     bit [1:0] thread;
@@ -166,6 +168,8 @@ package lsu_ref_pkg;
     longint accept_cycle;
     longint r_cycle = -1;
     bit forwarded;
+    rd_rec paired_read;          // an AR of its word taken for it, though a later load's may be the one
+    rd_rec paired_later;         // that later load's read
   endclass
 
   class rd_rec;
@@ -823,13 +827,16 @@ package lsu_ref_pkg;
       end
       void'(arq.pop_front());
       read_count++;
-      // A forwarded load and a later load of the same word cannot be told apart by their AR.
+      // A forwarded load and a later load of the same word cannot be told apart by their AR. The AR is taken for the
+      // first, and the pairing is kept until the first load's writeback shows which one read memory.
       if (r.optional)
         foreach (arq[j]) begin
           if (arq[j].address == address && arq[j].len == len && arq[j].size == size && arq[j].thread == r.thread) begin
             arq[j].optional = 1;
             foreach (arq[j].beats[k])
               arq[j].beats[k].forwarded = 1;
+            r.beats[0].paired_read = r;
+            r.beats[0].paired_later = arq[j];
             break;
           end
           if (!arq[j].optional)
@@ -1009,6 +1016,29 @@ package lsu_ref_pkg;
         add_failure(e.thread, at);
     endfunction
 
+    // A load paired with an AR of its word writes back before any read data, so it forwarded and the AR was the
+    // later load's read. That read takes the AR over, unless an AR of its own has been seen, and leaves the queue of
+    // expected reads if it is still there.
+    function bit repair_pairing(wb_rec rec);
+      rd_rec taken = rec.paired_read;
+      rd_rec later = rec.paired_later;
+      if (taken == null || later == null || taken.beats_seen != 0 || later.ar_cycle != 0)
+        return 0;
+      foreach (arq[i])
+        if (arq[i] == later) begin
+          arq.delete(i);
+          break;
+        end
+      taken.seq = later.seq;
+      taken.beats = later.beats;
+      foreach (taken.beats[k])
+        taken.beats[k].forwarded = 0;
+      rec.forwarded = 1;
+      rec.paired_read = null;
+      rec.paired_later = null;
+      return 1;
+    endfunction
+
     // WRITEBACK
     function void on_wb(bit [1:0] thread, bit we0, bit [4:0] rd0, bit [31:0] data0, bit we1, bit [4:0] rd1,
                         bit [31:0] data1, bit fault, bit pop_done, longint at);
@@ -1041,7 +1071,7 @@ package lsu_ref_pkg;
         last_read_latency = at - rec.r_cycle;
         if (measure_latency && last_read_latency > max_read_latency)
           max_read_latency = last_read_latency;
-      end else if (!rec.fault) begin
+      end else if (!rec.fault && !repair_pairing(rec)) begin
         fail($sformatf("writeback t%0d seq %0d before its read data arrived", thread, rec.seq));
       end
       issued_through(rec.seq, at);

@@ -1284,6 +1284,8 @@ module lsu_tb;
   endtask
 
   task automatic start_up();
+    bit [31:0] value;
+    int polls = 0;
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
     #(200.0);
@@ -1291,6 +1293,14 @@ module lsu_tb;
     #($urandom_range(20000, 1000) / 1000.0);
     rst_core_n = 1'b1;
     wait_ready();
+
+    // Software polls STATUS before its first core-side access.
+    do begin
+      ahb_read(12'h004, value);
+      polls++;
+    end while (value[0] && polls < 20);
+    if (value[0])
+      fail("STATUS still shows the core in reset after 20 reads at start-up");
   endtask
 
   `include "lsu_tb_tests.svh"
