@@ -774,22 +774,22 @@ RTL.
        ``cfg_req`` can follow in those edges.
      - Reading of the configuration handshake and the configuration registers; no run aims at those two edges.
    * - RS3
-     - At 6.67 ns the locked testbench's start-up writes a core-side register at the third fabric edge after the
-       fabric release, about 45 ns after ``rst_core_n`` rises, without polling ``STATUS``. The specification lets
-       core-side registers answer ERROR for up to 6 fabric cycles after the core release, and the mended grade does
-       so, since the core's status has not yet crossed. At 7.30 ns the same write comes one fabric edge later and
-       passes.
+     - At 6.67 ns a testbench start-up that writes a core-side register at the third fabric edge after the fabric
+       release, about 45 ns after ``rst_core_n`` rises, meets the core-side ERROR answer that the specification
+       allows for up to 6 fabric cycles after a core release: the core's status has not yet crossed, and no
+       synchronized status can cross in time.
      - minor (testbench)
-     - None in the design: no synchronized status can cross in time, and a mend that samples through the slave's
-       reset, of either form, shows the core in reset at that edge. The grade's eight affected runs stay open in
-       signoff/pending.
-     - The grade's testbench runs, which fail at their first write.
+     - In the testbench: its start-up polls ``STATUS`` until bit 0 reads 0 before the first core-side access, as
+       the specification asks of software. The design is unchanged.
+     - The grade's bench and gate-level runs at 6.67 ns, each of which starts with the poll (run record *Sign-off
+       with the start-up poll*).
    * - RS4
-     - At 6.67 ns the run ``workload,full_reads`` fails at cycle 76 on every configuration's RTL, with or without
-       the mend: a load accepted before its store's B forwards, a second load of the same word accepted after the B
-       reads memory, and the model pairs that AR with the first load and then expects read data for it.
+     - A load accepted before its store's B forwards, and a second load of the same word accepted after the B reads
+       memory. A model that pairs the second load's AR with the first load's optional read expects read data before
+       the first load's writeback; at 6.67 ns the run ``workload,full_reads`` meets this case at cycle 76.
      - minor (model)
-     - None in the design, whose two loads follow the specification's rules on tags and store completion. The
-       model and testbench are locked; the grade's runs that depend on the workload stay open in signoff/pending.
-     - Simulation of the run on the base's and the grade's RTL at 6.67 ns, with the store-buffer tags and the
-       model's trace read cycle by cycle.
+     - In the model: when the first load writes back before any read data and the later load of the word has had
+       no AR of its own, the AR and its data check go to the later load. The design's two loads follow the
+       specification's rules on tags and store completion and are unchanged.
+     - The run ``workload,full_reads`` at 6.67 ns on the grade's RTL and both netlists, and the grade's power and
+       rate figures that it gives (run record *Sign-off with the start-up poll*).

@@ -463,11 +463,11 @@ east-west (1.2 um at a pitch of 75.6 um over the cells, 2.2 um at 19.6 um across
 Metal1 rails follow the rows. The block uses no TopMetal2, which the top uses to reach the straps.
 
 The static IR drop limit of 3 % per rail covers the top's grid and the block's together, since their drops add. The
-block's own drop, with the supply held at every TopMetal1 strap, was 1.60 mV (0.13 %) in the whole sign-off run
-of commit 2e97349 (1.24 mV, 0.10 %, on the ECO layout), which leaves about 2.87 % for the top's grid down to the
-straps. Power on the workload at the typical corner was 65.4 mW in both revisions (clock 16.5 mW). The second whole sign-off run,
-on the layout of commit 84dba6a (*Sign-off of the routed layout*), gave 1.16 mV (0.10 %) and 68.8 mW on the workload
-at the typical corner (clock 20.6 mW, SRAMs 9.7 mW).
+block's own drop, with the supply held at every TopMetal1 strap, was 0.917 mV (0.076 %) on the base and on the ECO
+revision and 1.203 mV (0.100 %) on the 150 MHz grade, in the whole sign-off runs of *Sign-off with the start-up
+poll*, which leaves about 2.9 % for the top's grid down to the straps. Power on the locked testbench's workload at the
+typical corner was 55.0 mW on the base and on the ECO revision (clock 14.6 mW, SRAMs 10.7 mW) and 67.6 mW on the
+grade at 6.67 ns (clock 16.6 mW, SRAMs 10.9 mW), in the same runs.
 
 Timing views
 ------------

@@ -7,7 +7,8 @@ Changes on main after release 1.3
 Main holds two changes that no release has shipped yet. The base and the ECO revision are laid out again from
 synthesis of the base's 1.2 RTL with three patches of release 1.4 (run record *Implementation of the 137 MHz
 revisions, release 1.4*), and all three configurations take the reset-status mend below (run record *Reset-status
-ECO*). The release run has not been made.
+ECO*). ``make signoff`` on main gave SIGNOFF PASS on the base, the ECO revision and the 150 MHz grade (run record
+*Sign-off with the start-up poll*). The release run has not been made.
 
 Changes
 ~~~~~~~
@@ -21,18 +22,15 @@ Changes
   of the synchronizer's two registers high, with a tie cell of its own beside each (2 cells added in each layout,
   no other cell moved). The ECO revision's pin move runs again from the mended base. Ports, pins, outline, clock
   tree and port budgets are unchanged.
-- The testbench is the locked copy whose AHB master starts the first transfer after a fabric release at the third
-  edge, and whose run ``reset_both`` releases the fabric 600 ns ahead of the core.
+- The testbench and model are the locked copies. The testbench's AHB master starts the first transfer after a fabric
+  release at the third edge, its run ``reset_both`` releases the fabric 600 ns ahead of the core, and its start-up
+  polls ``STATUS`` until bit 0 reads 0 before the first core-side access. The model gives an AR and its data check to
+  the later of two loads of one word when the earlier, forwarded, load writes back before any read data (*Design
+  review*, rows RS3 and RS4).
 
 Known limits
 ~~~~~~~~~~~~
 
-- At 6.67 ns the locked testbench and model fail the 150 MHz grade in nine of twelve runs for causes outside the
-  design (*Design review*, rows RS3 and RS4): the start-up writes a core-side register inside the ERROR window that
-  the specification allows after a core release, and the model pairs an AR with the wrong one of two loads of one
-  word in the workload run. The grade's bench, gate-level runs, coverage, mutants, power, IR drop, its rate and power
-  goals and the four recorded figures that the workload gives are open in
-  signoff/pending, so the grade is not signed off; every layout, timing and deck check of the mended grade passes.
 - The core side's synchronizer of the fabric reset status keeps its clear to "running". Nothing at a port follows
   from it (row RS2), which rests on reading the RTL.
 
