@@ -103,24 +103,33 @@ result() {
     fi
 }
 
-# One line per task, and for a counterexample each failed assertion with its step and source line.
+# One line per task. A proof reads "proven" when the solver passes it and "NOT proven" otherwise; a broken copy reads
+# "rejected" when the solver finds a counterexample and "NOT rejected" otherwise, so that no line of a passing run
+# reads as a failure. A counterexample's failed assertions follow, each with its step and source line.
 report() {
-    task=$1; what=$2
+    kind=$1; task=$2; what=$3
     log=$build/work/shadow_write_$task/logfile.txt
     seconds=$(grep -o "Elapsed clock time \[H:MM:SS (secs)\]: [0-9:]* ([0-9]*)" "$log" 2> /dev/null \
         | sed 's/.*(\([0-9]*\))/\1/')
-    echo "shadow write proof: $what: $(result $task), ${seconds:-?} s"
+    case "$kind,$(result $task)" in
+        proof,pass) verdict="proven" ;;
+        proof,fail) verdict="NOT proven, counterexample" ;;
+        broken,fail) verdict="rejected, counterexample" ;;
+        broken,pass) verdict="NOT rejected, the solver passed it" ;;
+        *) verdict="NOT decided" ;;
+    esac
+    echo "shadow write proof: $what: $verdict, ${seconds:-?} s"
     grep "summary: *failed assertion .* step [0-9]*$" "$log" 2> /dev/null \
         | sed 's/^.* at \([^:]*\):\([0-9]*\)\.[^ ]* step \([0-9]*\)$/\1 \2 \3/' \
         | while read -r file line step; do
             echo "shadow write proof:     step $step, $file:$line: $(sed -n "${line}p" "$build/work/$file" | sed 's/^ *//')"
         done
 }
-report handshake "request never in two consecutive core cycles, by induction"
-report broken_handshake "handshake without the start term in the take"
-report equal "equal outputs and state in every cycle, by induction"
-report broken_merge "copy without the merged write"
-report broken_index "copy with the index from the wrong address bits"
+report proof handshake "request never in two consecutive core cycles, by induction"
+report broken broken_handshake "copy of the handshake without the start term in the take"
+report proof equal "equal outputs and state in every cycle, by induction"
+report broken broken_merge "copy without the merged write"
+report broken broken_index "copy with the index from the wrong address bits"
 
 status=0
 [ "$(result handshake)" = pass ] || status=1
@@ -130,7 +139,7 @@ for task in broken_handshake broken_merge broken_index; do
 done
 echo "shadow write proof: $(( $(date +%s) - started )) s"
 if [ $status -eq 0 ]; then
-    echo "shadow write proof: PASS"
+    echo "shadow write proof: PASS, both invariants proven and the three broken copies rejected"
 else
     echo "shadow write proof: FAIL"
 fi
