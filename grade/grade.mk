@@ -48,8 +48,7 @@ grade_handoff grade_equiv: grade_%: grade_sources
 grade_views: grade_gds $(GRADE_SHIP_BUILD)/lsu.gds
 	status=0; \
 	$(GRADE_MAKE) handoff || status=1; \
-	if cmp -s $(GRADE_SHIP_BUILD)/handoff/lsu_pins.csv doc/pins_base.csv; then echo "pins: the grade's pins are the base's"; \
-	    else echo "pins: FAIL, $(GRADE_SHIP_BUILD)/handoff/lsu_pins.csv differs from doc/pins_base.csv"; status=1; fi; \
+	$(MAKE) --no-print-directory grade_pins || status=1; \
 	$(GRADE_ENV) scripts/check_handoff_sdc.sh $(GRADE_SHIP_BUILD) || status=1; \
 	$(GRADE_ENV) scripts/check_views.sh $(GRADE_SHIP_BUILD) || status=1; \
 	$(GRADE_ENV) scripts/check_abstract.sh $(GRADE_SHIP_BUILD) build/abstract/lsu_150 || status=1; \
@@ -62,6 +61,19 @@ grade_views: grade_gds $(GRADE_SHIP_BUILD)/lsu.gds
 	scripts/reset_x.sh rtl $(GRADE_SHIP_BUILD)/rtl/lsu.f $(CHECKS)/reset_x_rtl_150 || status=1; \
 	scripts/reset_x.sh netlist $(GRADE_SHIP_BUILD)/synth.v $(CHECKS)/reset_x_netlist_150 || status=1; \
 	exit $$status
+
+# The grade's hand-off pin file must equal the base's pin file. The recipe is not echoed, so that the log shows only
+# the verdict.
+GRADE_PINS ?= $(GRADE_SHIP_BUILD)/handoff/lsu_pins.csv
+.PHONY: grade_pins
+grade_pins:
+	@if [ ! -s $(GRADE_PINS) ]; then echo "pins: FAIL, no pin file $(GRADE_PINS)"; exit 1; fi; \
+	if cmp -s $(GRADE_PINS) doc/pins_base.csv; then \
+	    echo "pins: PASS, the grade's $$(grep -vc -e '^#' -e '^pin,' $(GRADE_PINS)) signal pins are the base's (doc/pins_base.csv)"; \
+	else \
+	    echo "pins: FAIL, $(GRADE_PINS) differs from doc/pins_base.csv (lines differing: $$(diff $(GRADE_PINS) doc/pins_base.csv | grep -c "^<"))"; \
+	    exit 1; \
+	fi
 
 grade_signoff:
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) > $(GRADE_BUILD)/logs/signoff.log 2>&1
@@ -101,7 +113,7 @@ grade_restructure_cases:
 	grep -q 'dec_sel\[n\] ? high_freed : (dec_sel\[m\] ? low_freed' $(GRADE_BROKEN_BUILD)/rtl/lsu_tracker.v
 	sed -i 's/dec_sel\[n\] ? high_freed : (dec_sel\[m\] ? low_freed/dec_sel[m] ? high_freed : (dec_sel[n] ? low_freed/' \
 	    $(GRADE_BROKEN_BUILD)/rtl/lsu_tracker.v
-	if $(GRADE_REVIEWED_EQUIV) RTL_LIST=$(GRADE_BROKEN_BUILD)/lsu.f > $(GRADE_BROKEN_BUILD)/equiv.log 2>&1; then \
+	@if $(GRADE_REVIEWED_EQUIV) RTL_LIST=$(GRADE_BROKEN_BUILD)/lsu.f > $(GRADE_BROKEN_BUILD)/equiv.log 2>&1; then \
 	    echo "restructure case: FAIL, the swapped freed-ID select was found equal"; exit 1; fi
 	@grep -m1 "Verdict" $(GRADE_REVIEWED_BUILD)/equiv/equiv.log
 	@echo "restructure case: PASS, the swapped freed-ID select was rejected"
