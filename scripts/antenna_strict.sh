@@ -1,5 +1,8 @@
 #!/bin/sh
 # Stricter copy of the kit's antenna deck on a GDS: antenna_strict.sh GDS TOPCELL FOLDER [THREADS]
+# FOLDER gets the run's log, report and run time. The edited deck is written to a temporary folder outside the
+# repository (under TMPDIR, or /tmp) and removed when the run ends, so that no copy of the kit's deck lies in the
+# build folder, which may be inside the repository.
 gds=$1
 top=$2
 folder=$3
@@ -15,26 +18,28 @@ fail() {
 [ $# -ge 3 ] && [ $# -le 4 ] || { echo "usage: antenna_strict.sh GDS TOPCELL FOLDER [THREADS]"; exit 1; }
 [ -s "$gds" ] || fail "no GDS"
 [ -s "$rule_decks/antenna.drc" ] || fail "no antenna deck in $rule_decks"
-case "$(realpath -m "$folder")/" in
-    "$repository"/*) fail "$folder lies inside the repository, where no copy of the kit's deck may go" ;;
-esac
 mkdir -p "$folder" || fail "no folder $folder"
+deck_dir=$(mktemp -d "${TMPDIR:-/tmp}/antenna_strict.XXXXXX") || fail "no temporary folder for the deck"
+trap 'rm -rf "$deck_dir"' EXIT
+case "$(realpath -m "$deck_dir")/" in
+    "$repository"/*) fail "the deck's folder $deck_dir lies inside the repository, where no copy of the kit's deck may go" ;;
+esac
 
 # STRICT DECK
 # A layer's ratio is taken as zero only where the net, as joined up to that layer, holds more than 0.16 um2 of
 # diffusion, and the kit's net-wide diode flag is dropped. A net into an SRAM is thus held to the limit without diode on
 # every layer below the one where its driver or a diode joins. Each edit must change exactly one line, so that a kit
 # deck of another shape stops the check instead of passing unchanged.
-cp "$rule_decks/antenna.drc" "$folder/strict.drc" || fail "no copy of the deck"
+cp "$rule_decks/antenna.drc" "$deck_dir/strict.drc" || fail "no copy of the deck"
 for edit in \
     's/area(d) > 0.16 ? 1 : 0/0/' \
     's/{ var =>/{ "d" => diode, var =>/' \
     's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     "s|^ *script_dir = .*|script_dir = '$rule_decks'|"; do
-    sed -e "$edit" "$folder/strict.drc" > "$folder/strict.drc.new" || fail "sed stopped on '$edit'"
-    changed=$(diff "$folder/strict.drc" "$folder/strict.drc.new" | grep -c '^>')
+    sed -e "$edit" "$deck_dir/strict.drc" > "$deck_dir/strict.drc.new" || fail "sed stopped on '$edit'"
+    changed=$(diff "$deck_dir/strict.drc" "$deck_dir/strict.drc.new" | grep -c '^>')
     [ "$changed" -eq 1 ] || fail "the edit '$edit' changed $changed lines of the kit's deck, not one"
-    mv "$folder/strict.drc.new" "$folder/strict.drc"
+    mv "$deck_dir/strict.drc.new" "$deck_dir/strict.drc"
 done
 
 # RUN
@@ -42,7 +47,7 @@ done
 log=$folder/antenna.log
 report=$(cd "$folder" && pwd -P)/antenna.lyrdb
 rm -f "$log" "$report" "$folder/time.txt"
-/usr/bin/time -o "$folder/time.txt" -f "%e %M" klayout -b -r "$folder/strict.drc" -rd input="$(realpath "$gds")" \
+/usr/bin/time -o "$folder/time.txt" -f "%e %M" klayout -b -r "$deck_dir/strict.drc" -rd input="$(realpath "$gds")" \
     -rd topcell="$top" -rd report="$report" -rd threads="$threads" > "$log" 2>&1
 status=$?
 
