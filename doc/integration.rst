@@ -648,10 +648,11 @@ Sign-off status
 
 DRC (with the extra rules) and LVS on both revisions' GDS are clean: 0 violations, LVS 11 of 11 items, with the
 SRAMs as the kit's black boxes. Sign-off's antenna check reads the SRAMs through their LEF views, so ``make signoff``
-also runs a stricter copy of the kit's antenna deck on both GDS (``make antenna_strict``), in which a net into an SRAM
-gets no credit from a driver that only a higher metal joins. It found nothing on either GDS in all 31 rule categories,
-and ``make antenna_cases`` shows it rejecting a copy of the base GDS with a Metal4 plate on one SRAM data input
-(*Antennas into the SRAMs*).
+also runs a stricter copy of the kit's antenna deck on the three shipped GDS (``make antenna_strict``), in which a net
+into an SRAM gets no credit from a driver that only a higher metal joins. It found nothing on any of them in all 31
+rule categories, and ``make antenna_cases`` shows it rejecting a copy of the base GDS with a Metal4 plate on one SRAM
+data input (*Antennas into the SRAMs*). The edited deck is written to a temporary folder outside the repository and
+removed after each run; the logs and reports stay in ``build/antenna``.
 
 Open or unchecked
 -----------------
