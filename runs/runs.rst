@@ -407,6 +407,17 @@ Area is the cell and macro area that the design reports, without fill.
      - 0
      - 1,257,225 / 1,430,366 um2 of cells
      - *Sign-off with the start-up poll*
+   * - whole sign-off in ``make signoff`` from a clone with ``build`` inside it, lock and record compared (base and
+       ECO revision; grade)
+     - 48,557 / 59,106 cells
+     - whole sign-off (DRC with the kit's extra rules, LVS, antenna, IR): SIGNOFF PASS on all three
+     - +0.100 / +0.100 / +0.086 ns (sign-off)
+     - 0
+     - +0.093 / +0.086 / +0.108 ns
+     - 0
+     - 0
+     - 1,257,225 / 1,430,366 um2 of cells
+     - *Sign-off from a clean checkout*
 
 The release runs of 1.2 and 1.3 rebuilt the layouts of the fx9 row with identical DEF files, the release run of 1.3
 rebuilt r7's with an identical DEF file, and the record of 1.2 gives its stage
